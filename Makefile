@@ -66,12 +66,9 @@ build/flow/place.odb: build/flow/gplace.odb flow/constraints/ilkrx_func.sdc $(FL
 CTS_INPUT   := $(if $(wildcard flow/ilkrx/scan_stitch.tcl),scan,place)
 
 # ECO=1 puts the scripted ECO between detailed routing and the final stage,
-# and TRUNK=1 the clock trunk stage after it. The trunk stage is left out by
-# default, since in run R10 its routes broke corner spacing against the held
-# wiring.
+# followed by the clock trunk stage.
 ECO         ?= 0
-TRUNK       ?= 0
-FINAL_INPUT := $(if $(filter 1,$(ECO)),$(if $(filter 1,$(TRUNK)),trunk,eco),route)
+FINAL_INPUT := $(if $(filter 1,$(ECO)),trunk,route)
 
 scan: build/flow/scan.odb
 

@@ -249,6 +249,12 @@ the south. Its area is the synthesized cell area plus the 2,528 um2 of the
 nine macros (9 x 8.36 x 33.6 um), divided by the starting utilization of
 0.48. The flow computes it from the linked netlist, so it follows the design.
 
+For the frozen netlist this gives a core of 290.088 x 72.360 um inside a
+ring of 2.16 um on each side, so the die is 294.408 x 76.680 um, or 22,575
+um2. The outline goal is a die area of at most 22,600 um2, which is that
+figure rounded up to the next 100 um2. Since the core follows the netlist,
+a netlist whose cell area grows by more than about 0.1% can miss the goal.
+
 6.2 Placement by data flow
 --------------------------
 

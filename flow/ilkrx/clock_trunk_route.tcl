@@ -15,11 +15,18 @@
 # Windows of lower-layer access
 # ----------------------------------------------------------------------------
 
-# Returns {window channel}, channel empty where the pin is under no M6 band
-proc trunk_window {box bands band_layer reach dbu} {
+# The window of a pin: its box grown by reach on every side
+proc trunk_window {box reach} {
   lassign $box x0 y0 x1 y1
-  set window [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] \
-                   [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  return [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+}
+
+# The channel of a pin under a band of band_layer: the width of its window,
+# from the window to the nearer edge of the band and reach beyond. Empty
+# where the pin is under no band.
+proc trunk_channel {box window bands band_layer reach dbu} {
+  lassign $box x0 y0 x1 y1
+  lassign $window wx0 wy0 wx1 wy1
   foreach band $bands {
     lassign $band layer bx0 by0 bx1 by1
     if {$layer ne $band_layer} {
@@ -30,13 +37,62 @@ proc trunk_window {box bands band_layer reach dbu} {
     if {$y1 <= $by0 || $y0 >= $by1} {
       continue
     }
-    lassign $window wx0 wy0 wx1 wy1
     if {$y0 - $by0 <= $by1 - $y1} {
-      return [list $window [list $wx0 [expr {$by0 - $reach}] $wx1 $wy1]]
+      return [list $wx0 [expr {$by0 - $reach}] $wx1 $wy1]
     }
-    return [list $window [list $wx0 $wy0 $wx1 [expr {$by1 + $reach}]]]
+    return [list $wx0 $wy0 $wx1 [expr {$by1 + $reach}]]
   }
-  return [list $window {}]
+  return {}
+}
+
+# Two pins of one net whose windows meet let the router join them on the
+# lower layers, which the rule report counts as trunk length wherever the
+# joint lies more than its pin access from both pins (run R10: 5.7 of the
+# 7.1 um left after the trunk stage). Where two pins lie at least gap apart
+# along x or y, the windows are cut back on that axis to leave gap between
+# them at the middle, so that the net must join them above M5. Pins closer
+# than gap keep their windows.
+proc trunk_separate_windows {boxes windows gap} {
+  set count [llength $boxes]
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
+      lassign [lindex $boxes $j] bx0 by0 bx1 by1
+      lassign [lindex $windows $i] p0 q0 p1 q1
+      lassign [lindex $windows $j] r0 s0 r1 s1
+      if {$p0 >= $r1 + $gap || $r0 >= $p1 + $gap || $q0 >= $s1 + $gap || $s0 >= $q1 + $gap} {
+        continue
+      }
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      if {max($gap_x, $gap_y) < $gap} {
+        continue
+      }
+      set half [expr {$gap / 2}]
+      if {$gap_x >= $gap_y} {
+        if {$ax1 <= $bx0} {
+          set middle [expr {($ax1 + $bx0) / 2}]
+          lset windows $i 2 [expr {min($p1, $middle - $half)}]
+          lset windows $j 0 [expr {max($r0, $middle + $half)}]
+        } else {
+          set middle [expr {($bx1 + $ax0) / 2}]
+          lset windows $j 2 [expr {min($r1, $middle - $half)}]
+          lset windows $i 0 [expr {max($p0, $middle + $half)}]
+        }
+      } else {
+        if {$ay1 <= $by0} {
+          set middle [expr {($ay1 + $by0) / 2}]
+          lset windows $i 3 [expr {min($q1, $middle - $half)}]
+          lset windows $j 1 [expr {max($s0, $middle + $half)}]
+        } else {
+          set middle [expr {($by1 + $ay0) / 2}]
+          lset windows $j 3 [expr {min($s1, $middle - $half)}]
+          lset windows $i 1 [expr {max($q0, $middle + $half)}]
+        }
+      }
+    }
+  }
+  return $windows
 }
 
 # Rectangles of the area minus the windows, in vertical strips, with
@@ -248,19 +304,22 @@ proc trunk_leaves_windows {net regions lower_layers tools} {
 # ----------------------------------------------------------------------------
 
 # Windows and channels of the pins of a net
-proc trunk_regions {net bands band_layer reach dbu} {
-  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+proc trunk_regions {net bands band_layer reach gap dbu} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   foreach bterm [$net getBTerms] {
     foreach pin [$bterm getBPins] {
-      lappend boxes [$pin getBBox]
+      set box [$pin getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set windows {}
+  set windows [trunk_separate_windows $boxes [lmap box $boxes {trunk_window $box $reach}] $gap]
   set channels {}
-  foreach box $boxes {
-    lassign [trunk_window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-      $bands $band_layer $reach $dbu] window channel
-    lappend windows $window
+  foreach box $boxes window $windows {
+    set channel [trunk_channel $box $window $bands $band_layer $reach $dbu]
     if {[llength $channel]} {
       lappend channels $channel
     }
@@ -364,8 +423,9 @@ proc route_trunk_group {block nets windows channels lower_layers route_args tool
 # net's pin, so each later pass routes the nets that left in groups whose
 # windows stay apart, with its own reach. Returns {trunk_nets routes
 # left_nets violations}.
-proc route_clock_trunks {block bands band_layer reaches_um lower_layers route_args} {
+proc route_clock_trunks {block bands band_layer reaches_um gap_um lower_layers route_args} {
   set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($gap_um * $dbu)}]
   set tools [list [odb::new_dbWirePathItr] [odb::new_dbWirePath] [odb::new_dbWirePathShape] \
     [odb::dbWireDecoder]]
 
@@ -391,7 +451,7 @@ proc route_clock_trunks {block bands band_layer reaches_um lower_layers route_ar
     set regions [dict create]
     set split [dict create]
     foreach net $pending {
-      set net_regions [trunk_regions $net $bands $band_layer $reach $dbu]
+      set net_regions [trunk_regions $net $bands $band_layer $reach $gap $dbu]
       dict set split [$net getName] $net_regions
       dict set regions [$net getName] [concat {*}$net_regions]
     }

@@ -22,16 +22,26 @@ file mkdir $dir
 # Routing
 # ----------------------------------------------------------------------------
 
-# The first pass's windows reach half of the rule report's pin access, so
-# that two pins of a net rarely share one. Nets that borrow another net's
-# window go again in groups that keep apart, with smaller windows. Pin
-# access comes from the ECO's detailed route.
+# The first pass's windows reach half of the rule report's pin access, and
+# the windows of two pins of one net keep trunk_gap apart. Nets that borrow
+# another net's window go again in groups that keep apart, with smaller
+# windows. Pin access comes from the ECO's detailed route.
 set trunk_reaches {0.5 0.25}
-lassign [route_clock_trunks $block $rule_bands [lindex $clock_layers 0] $trunk_reaches {M2 M3 M4 M5} \
-  [list -output_drc $dir/trunk.drc.rpt -droute_end_iter $route_iterations -verbose 1 \
+set trunk_gap 0.08
+lassign [route_clock_trunks $block $rule_bands [lindex $clock_layers 0] $trunk_reaches $trunk_gap {M2 M3 M4 M5} \
+  [list -output_drc $dir/trunk_pass.drc.rpt -droute_end_iter $route_iterations -verbose 1 \
      -no_pin_access]] \
-  trunk_nets routes nets_left violations
+  trunk_nets routes nets_left pass_violations
 puts "trunk: $trunk_nets clock nets, $routes detailed routes, $nets_left nets still off their windows"
+
+# Repair
+# The trunk passes hold every other net as special wiring, against which the
+# router checks no corner spacing (run R10: 16 markers on M2 and M3). One more
+# detailed route of the whole block, with every net on its own routing,
+# finds and clears them.
+detailed_route -output_drc $dir/trunk.drc.rpt -droute_end_iter $route_iterations -verbose 1 \
+  -no_pin_access
+set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $dir/trunk.antenna.rpt
 
 save_stage trunk

@@ -349,15 +349,78 @@ static drop is held to 3% per rail, with 2.5 mW for each macro.
 8.2 Clock tree
 --------------
 
-The clock pin is at the middle of the south edge. A trunk runs north on M7 to
-the centre line of the core, and an H-tree on M6 and M7 feeds taps spread
-along the strip, avoiding the bands. Its centre buffer sits beside the flags
-macro. Skew (80 ps) and insertion delay (350 ps) are held at every corner,
-which in practice means at SS, about 1.4 times slower than TT. Each macro's
-two clock pins (25 fF each) are sinks of the register tree with their own
-leaf buffer in the macro's gap. The macro inputs need about 55 ps of hold with
-the 10% margin, against about 34 ps of flop clock-to-output at FF, so their
-hold buffers are budgeted in the gaps.
+The core clock enters at the ``clk`` pin in the middle of the south edge, on
+M5. The tree builder lays out two trees from that pin, one for the flops and
+one for the 36 clock gates of the read side, each as an H-tree over clusters
+of at most 20 sinks within 30 um. Its own delay buffers (the ``delaynet_*``
+nets) balance the two, and under each gate it builds a small tree of the gated
+flops. Skew (80 ps) and insertion delay (350 ps) are held at every corner,
+which in practice means at SS, about 1.4 times slower than TT. The plan's M7
+trunk and H-tree on M6 and M7 were dropped in run R05, because its taps
+carried 36 to 569 sinks and their subtrees had different depths.
+
+Three steps of the clock tree stage follow the builder. Each macro's two clock
+pins (25 fF each) are taken off the clock net before the tree is built and
+hung on a leaf buffer of their own in the macro's gap, fed from the register
+tree one level above its final buffers, so that no macro is clocked behind a
+gate. Every clock gate gets a chain of feed and delay buffers ahead of its
+clock pin, one for every 25 ps (rounded) by which its flops run ahead of the
+ungated flops on placement estimates, and at least one. The feed buffer keeps
+the gate's clock pin off the nets above it, so that those nets reach buffers
+only and take the clock layers. A final-level net whose sinks spread over more
+than 40 um is cut in two at the middle of their extent, and the far half gets
+a copy of the driver. The ECO stage repeats this split ahead of its timing
+repair. In run R11 the clock tree stage split six nets spread over 40.7 to
+67.9 um, and the ECO stage found none. The macro inputs need about 55 ps of
+hold with the 10% margin, against about 34 ps of flop clock-to-output at FF,
+so their hold buffers are budgeted in the gaps.
+
+The cells of the tree in run R11 are listed below by the step that placed
+them. A level is the number of cells from the ``clk`` pin, up to and including
+the cell.
+
+.. table:: Clock tree cells, run R11
+
+   ========================  ====================  =====  ========
+   Step                      Cells                 Count  Levels
+   ========================  ====================  =====  ========
+   Register tree             BUFx12f, leaf BUFx8   277    2 to 8
+   Gate tree                 BUFx12f, BUFx8        12     1 to 6
+   Balance delay buffers     BUFx12f               9      1 to 5
+   Gate feed and delay       BUFx4                 38     4 to 7
+   Clock gates               ICGx1                 36     5 to 8
+   Gated trees               BUFx12f               314    6 to 10
+   Macro clock buffers       BUFx8                 9      7
+   Leaf splits               BUFx8                 6      8
+   ========================  ====================  =====  ========
+
+A clock net is on the final level where it reaches a register or macro clock
+pin. Every other net of the ``clk`` and ``pclk`` trees, which reaches only
+buffers, inverters and clock gates, is above the final level and is routed on
+M6 and M7 (section 7). Before each detailed route, the global-route guides of
+these nets that run along M2 to M5 for more than one routing cell are lifted
+to M6 (across) and M7 (upright), moved out of the bands, and joined to their
+old ends by stacks of guides. After the ECO, the clock trunk stage routes
+these nets again with every other net held as fixed wiring and M2 to M5
+blocked outside small windows round their pins, with the windows of two pins
+of one net cut apart. A detailed route of the whole block then repairs the
+spacing that the held wiring hid from the router. Run R11 was made without the
+clock trunk stage. Its 184 nets above the final level have 4,711 um on M6 and
+M7 and 143.3 um on M2 to M5 outside pin access.
+
+The skew and insertion delay of run R11 (extracted parasitics at each corner,
+final database without the clock trunk stage) are given below. Skew and
+insertion are taken over every register and macro clock pin.
+
+.. table:: Clock tree timing, run R11
+
+   ======  =========  ==============  =================
+   Corner  Skew (ps)  Insertion (ps)  Mean arrival (ps)
+   ======  =========  ==============  =================
+   SS      67.8       306.1           267.4
+   TT      44.9       223.4           198.1
+   FF      40.6       184.6           159.4
+   ======  =========  ==============  =================
 
 8.3 Port timing
 ---------------

@@ -2,119 +2,307 @@
 .. integration.rst -- chip integration notes for ilkrx
 .. ============================================================================
 
-==========================
+=======================
 ilkrx integration notes
-==========================
+=======================
 
 ilkrx is delivered as one flat hard block for the ASAP7 chip floorplan. It
 sits between the PCS to its north and the packet buffer to its south. The
-figures in this document come from run R06 (commit 13568b8, routed
-database), whose floorplan is the same as that of the placed run R04.
+figures in this document come from run R11, which signed off with SIGNOFF
+PASS. Its final stage and sign-off ran at commit c1b0cb9 on the ECO database
+of run R10, whose stages were built from a clean checkout of commit 0893fad,
+brought to a7ce632 before the stages after detailed routing. The pin and
+macro tables were written by ``runs/analysis/handoff_tables.tcl`` from R11's
+final database.
 
-1 Outline and macros
-====================
+1 Outline
+=========
 
-The block is a strip of 294.894 x 76.680 um with a core of 290.574 x 72.360 um
-inset by 2.160 um on every side. Its nine ``fakeregfile_128x64`` macros stand
-in one row, mirrored (MY), so that the M4 pins of each face east into its own
-gap. Their lower-left corners are listed below.
+The die is 294.408 x 76.680 um (22,575 um2). Its core of 290.088 x 72.360 um
+is inset by 2.160 um on every side. The outline is derived from the
+netlist's cell area in the specification (section 6.1). Coordinates in this
+document are measured from the lower-left corner of the die.
 
-.. table:: Macro placement
+2 Macros
+========
 
-   ==========================  =========  =========  ===========
-   Instance                    x (um)     y (um)     Orientation
-   ==========================  =========  =========  ===========
-   ``u_lane_ram_0.u_macro``    14.148     19.440     MY
-   ``u_lane_ram_1.u_macro``    46.386     19.440     MY
-   ``u_lane_ram_2.u_macro``    78.678     19.440     MY
-   ``u_lane_ram_3.u_macro``    110.970    19.440     MY
-   ``u_flags_ram.u_macro``     143.262    19.440     MY
-   ``u_lane_ram_4.u_macro``    175.554    19.440     MY
-   ``u_lane_ram_5.u_macro``    207.846    19.440     MY
-   ``u_lane_ram_6.u_macro``    240.138    19.440     MY
-   ``u_lane_ram_7.u_macro``    272.430    19.440     MY
-   ==========================  =========  =========  ===========
+The nine ``fakeregfile_128x64`` macros (8.36 x 33.6 um each) stand in one
+row across the strip, mirrored (MY), so that the M4 pins of each face east
+into its own gap. Their lower-left corners in run R11 are listed below.
 
-The pitch is 32.292 um, one ninth of the core width. The region below the
-row is 17.28 um tall and the region above it 21.48 um.
+.. table:: Macro placement, run R11
 
-2 Pins
+   ========================  ==================  =======  ======  ===========
+   Instance                  Master              x (um)   y (um)  Orientation
+   ========================  ==================  =======  ======  ===========
+   ``u_lane_ram_0.u_macro``  fakeregfile_128x64   14.094  19.440  MY
+   ``u_lane_ram_1.u_macro``  fakeregfile_128x64   46.332  19.440  MY
+   ``u_lane_ram_2.u_macro``  fakeregfile_128x64   78.570  19.440  MY
+   ``u_lane_ram_3.u_macro``  fakeregfile_128x64  110.808  19.440  MY
+   ``u_flags_ram.u_macro``   fakeregfile_128x64  143.046  19.440  MY
+   ``u_lane_ram_4.u_macro``  fakeregfile_128x64  175.230  19.440  MY
+   ``u_lane_ram_5.u_macro``  fakeregfile_128x64  207.468  19.440  MY
+   ``u_lane_ram_6.u_macro``  fakeregfile_128x64  239.706  19.440  MY
+   ``u_lane_ram_7.u_macro``  fakeregfile_128x64  271.944  19.440  MY
+   ========================  ==================  =======  ======  ===========
+
+The pitch is one ninth of the core width (32.232 um), rounded to the site
+grid, so the steps are 32.238 um except 32.184 um between the flags macro and
+lane 4. The region below the row is 17.28 um tall and the region above it
+21.48 um. The macros have a typical view only, and the constraints derate
+it for SS and FF (specification, section 4). Each macro's ``rclk`` and
+``wclk`` hang on a clock buffer of their own (section 7).
+
+3 Pins
 ======
 
-Pins of the north and south edges are on M5 and those of the west and east
-edges on M4, and none lies in a reserved band. The order along each edge is
-given in the following table (x from the west end, y from the south end).
+The pins follow the pin plan of the specification (section 6.4). Pins of the
+north and south edges are on M5 and those of the west and east edges on M4,
+and none lies in a reserved band. The order along each edge in run R11 is
+given below. Positions are pin centres, x from the west end of the die and y
+from its south end, and each row is a run of neighbouring pins of one group
+of the pin plan.
 
-.. table:: Pin order
+.. table:: Pin order, run R11
 
-   =======================================================  =====  =====================================
-   Ports                                                    Edge   Span
-   =======================================================  =====  =====================================
-   ``pcs_data`` word 0 to word 7                            north  x 3.7 to 291.6, word 0 at the west,
-                                                                   each word over its own macro column
-   ``pcs_ctrl[k]``                                          north  beside word k, x 3.3 to 261.6
-   ``pcs_valid``                                            north  x 147.5, over the flags macro
-   ``seg_data`` lane 0 to lane 7                            south  x 3.3 to 291.6, lane 0 at the west
-   ``seg_valid``, ``seg_ready``                             south  x 132.5 and 132.8
-   ``seg_enable``, ``seg_sop``, ``seg_eop``, ``seg_error``  south  x 133.2 to 141.5, west of ``clk``
-   ``clk``                                                  south  x 147.5
-   ``seg_empty``, ``seg_last``, ``seg_channel``             south  x 141.9 to 162.4, around and east
-                                                                   of ``clk``
-   ``pclk``, ``presetn``                                    west   y 7.3 and 7.6
-   ``apb_*``                                                west   y 8.0 to 43.6
-   ``rst_n``                                                west   y 43.9
-   ``fc_link_xoff``, ``fc_chan_xoff``                       west   y 44.3 to 69.4
-   ``scan_en``, ``scan_in``, ``scan_out``                   east   y 7.8 to 68.8
-   =======================================================  =====  =====================================
+   =====  ======================================  ===============================================  =====  ====  =========  =======
+   Edge   Ports                                   Group                                            Layer  Pins  From (um)  To (um)
+   =====  ======================================  ===============================================  =====  ====  =========  =======
+   north  ``pcs_ctrl[0]``, ``pcs_data[63:0]``     ``pcs_*``                                        M5       65      3.324   33.228
+   north  ``pcs_ctrl[1]``, ``pcs_data[127:64]``   ``pcs_*``                                        M5       65     35.580   63.132
+   north  ``pcs_ctrl[2]``, ``pcs_data[191:128]``  ``pcs_*``                                        M5       65     68.124   97.644
+   north  ``pcs_ctrl[3]``, ``pcs_data[255:192]``  ``pcs_*``                                        M5       65    104.412  129.948
+   north  ``pcs_valid``                           ``pcs_*``                                        M5        1    147.180  147.180
+   north  ``pcs_ctrl[4]``, ``pcs_data[319:256]``  ``pcs_*``                                        M5       65    164.460  190.044
+   north  ``pcs_ctrl[5]``, ``pcs_data[383:320]``  ``pcs_*``                                        M5       65    196.764  226.284
+   north  ``pcs_ctrl[6]``, ``pcs_data[447:384]``  ``pcs_*``                                        M5       65    231.324  258.828
+   north  ``pcs_ctrl[7]``, ``pcs_data[511:448]``  ``pcs_*``                                        M5       65    261.180  291.084
+   south  ``seg_data[63:0]``                      ``seg_data``, ``seg_valid``, ``seg_ready``       M5       64      3.324   33.228
+   south  ``seg_data[127:64]``                    ``seg_data``, ``seg_valid``, ``seg_ready``       M5       64     35.580   63.132
+   south  ``seg_data[191:128]``                   ``seg_data``, ``seg_valid``, ``seg_ready``       M5       64     68.124   97.644
+   south  ``seg_data[255:192]``                   ``seg_data``, ``seg_valid``, ``seg_ready``       M5       64    104.412  129.900
+   south  ``seg_valid``                           ``seg_data``, ``seg_valid``, ``seg_ready``       M5        1    132.252  132.252
+   south  ``seg_ready``                           ``seg_data``, ``seg_valid``, ``seg_ready``       M5        1    132.588  132.588
+   south  ``seg_enable[2:0]``                     ``seg_*`` sideband                               M5        3    132.924  133.596
+   south  ``seg_sop[2:0]``                        ``seg_*`` sideband                               M5        3    133.932  134.604
+   south  ``seg_eop[2:0]``                        ``seg_*`` sideband                               M5        3    134.940  135.660
+   south  ``seg_error[2:0]``                      ``seg_*`` sideband                               M5        3    140.604  141.324
+   south  ``seg_empty[8:0]``                      ``seg_*`` sideband                               M5        9    141.660  144.348
+   south  ``seg_last[4:0]``                       ``seg_*`` sideband                               M5        5    144.684  146.028
+   south  ``clk``                                 ``clk``                                          M5        1    147.180  147.180
+   south  ``seg_last[8:5]``                       ``seg_*`` sideband                               M5        4    148.380  149.388
+   south  ``seg_channel[23:0]``                   ``seg_*`` sideband                               M5       24    149.724  162.156
+   south  ``seg_data[319:256]``                   ``seg_data``, ``seg_valid``, ``seg_ready``       M5       64    164.508  190.044
+   south  ``seg_data[383:320]``                   ``seg_data``, ``seg_valid``, ``seg_ready``       M5       64    196.764  226.284
+   south  ``seg_data[447:384]``                   ``seg_data``, ``seg_valid``, ``seg_ready``       M5       64    231.324  258.828
+   south  ``seg_data[511:448]``                   ``seg_data``, ``seg_valid``, ``seg_ready``       M5       64    261.180  291.084
+   west   ``pclk``                                APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4        1      7.308    7.308
+   west   ``presetn``                             APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4        1      7.644    7.644
+   west   ``apb_paddr[11:0]``                     APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4       12      7.980   16.236
+   west   ``apb_penable``                         APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4        1     16.572   16.572
+   west   ``apb_prdata[31:0]``                    APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4       32     16.908   31.740
+   west   ``apb_pready``                          APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4        1     32.076   32.076
+   west   ``apb_psel``                            APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4        1     32.412   32.412
+   west   ``apb_pslverr``                         APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4        1     32.748   32.748
+   west   ``apb_pwdata[31:0]``                    APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4       32     33.084   43.260
+   west   ``apb_pwrite``                          APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4        1     43.596   43.596
+   west   ``rst_n``                               APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4        1     43.932   43.932
+   west   ``fc_link_xoff``                        APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4        1     44.268   44.268
+   west   ``fc_chan_xoff[47:0]``                  APB, ``pclk``, ``presetn``, ``rst_n``, ``fc_*``  M4       48     44.604   69.372
+   east   ``scan_en``                             ``scan_*``                                       M4        1      7.836    7.836
+   east   ``scan_in[15:0]``                       ``scan_*``                                       M4       16     13.788   38.316
+   east   ``scan_out[15:0]``                      ``scan_*``                                       M4       16     39.660   68.844
+   =====  ======================================  ===============================================  =====  ====  =========  =======
 
-3 Supplies
+Each lane's ``pcs_*`` and ``seg_data`` pins span the ninth of the core that
+holds its macro, so that its words run straight through the lane.
+
+4 Supplies
 ==========
 
-The block's supply pins are its VDD and VSS straps on M9. M8 and M9 carry
-all long power wiring of the block, and the chip grid joins it on M9. The
-static drop limit of 3% per rail is shared with the chip grid above it,
-because the drops add. The block's own static drop, fed from its M9 pins, is
-1.26% on VDD and 1.31% on VSS in run R06, with 2.5 mW assumed for each
-buffer macro.
+The block's supply pins are its VDD and VSS straps on M9, 16 of each. The
+block's grid uses M1, M2, M5, M8 and M9. M8 and M9 carry all its long power
+wiring, and the chip grid joins it on M9. The static drop limit of 3% per
+rail (specification, section 8.1) covers the chip grid and the block
+together, because the drops add. The block's share is given below, from the
+sign-off of run R11 (static, with ideal supplies at the M9 pins, 2.5 mW
+assumed for each buffer macro, 0.70 V).
 
-4 Timing at the boundary
+.. table:: Static drop, run R11
+
+   ======  ===========  =========  ==================================
+   Rail    Block drop   Limit      Left for the chip grid
+   ======  ===========  =========  ==================================
+   VDD     1.49%        3%         1.51% (10.6 mV)
+   VSS     1.68%        3%         1.32% (9.2 mV)
+   ======  ===========  =========  ==================================
+
+The worst points were 10.4 mV at ``u_lane_ram_5.u_macro`` on VDD and
+11.8 mV at ``clkbuf_5_6_0_clk_regs`` on VSS. Power was 109.8 mW at TT on the
+workload run.
+
+5 Timing at the boundary
 ========================
 
-Port budgets count from the mean clock arrival at the block's registers, as
-the functional constraints state. Every ``seg_*`` and ``fc_*`` output comes
-straight from a flop and every input goes straight to a flop, except
-``seg_ready``, which also reaches the output and skid load enables through two
-gates. ``clk`` and ``pclk`` are asynchronous, and ``rst_n`` and ``presetn`` are
-asynchronous inputs with their own synchronizers.
+Port budgets count from the mean clock arrival at the block's registers
+(specification, section 8.3), so the insertion delay cancels and the chip
+times each port against the clock at the block's registers, not at its
+pin. Every ``seg_*`` and ``fc_*`` output comes straight from a flop and every
+input goes straight to a flop, except ``seg_ready``, which also reaches the
+output and skid load enables through two gates. The budgets of the
+functional constraints are listed below. An input budget is the latest
+arrival after the mean clock arrival, and an output budget is the time left
+to the receiver.
 
-5 Reserved bands
+.. table:: Port budgets in functional mode
+
+   =============================  =====  ===========  ==============
+   Ports                          Clock  Inputs (ps)  Outputs (ps)
+   =============================  =====  ===========  ==============
+   ``pcs_*``                      clk    400          --
+   ``seg_*``                      clk    430          430
+   ``fc_*``                       clk    --           520
+   ``scan_in``, ``scan_out``      clk    400          430
+   ``apb_*``                      pclk   4000         4000
+   =============================  =====  ===========  ==============
+
+Every minimum delay is 0. ``clk`` and ``pclk`` are asynchronous, and every
+path between them is bounded to one core period (952 ps) with no hold
+check. ``rst_n`` and ``presetn`` are asynchronous inputs, each bounded to 952
+ps into its own synchronizer with no hold check. In run R11 the mean
+arrival of ``clk`` at its 1,167 port registers was 260.6 ps at SS, 193.7 ps
+at TT and 156.2 ps at FF, and every port register lay within 26.6 ps of it
+at SS (limit 47.6 ps, 5% of the period). The mean arrival of ``pclk`` was
+62.7 ps at SS.
+
+6 Reserved bands
 ================
 
-M6 has four horizontal bands and M7 sixteen vertical bands, each a whole
-number of tracks and together at least 20% of each layer's tracks, kept free
-for chip wiring. The band positions follow from the core size and are written
-by the rule script at build time. The block LEF leaves them free, so that
-the chip router can use them, and blocks the rest of every layer that holds a
-shape in the block.
+M6 has four horizontal bands and M7 sixteen vertical bands, kept free for
+chip wiring (specification, section 7). Each is 57 tracks (3.648 um) wide,
+and together they hold at least 20% of each layer's tracks. The positions
+follow from the core size and are written by the rule script at build time.
+Those of run R11 are given below.
 
-6 Hand-off views
-================
+.. table:: Reserved bands, run R11
+
+   =====  =====  =========================================================
+   Layer  Bands  Lower or west edges (um)
+   =====  =====  =========================================================
+   M6     4      y 9.392, 27.440, 45.552, 63.664
+   M7     16     x 9.392, 27.504, 45.680, 63.792, 81.904, 100.080, 118.192,
+                 136.304, 154.416, 172.592, 190.704, 208.816, 226.992,
+                 245.104, 263.216, 281.328
+   =====  =====  =========================================================
+
+The block LEF leaves the bands free, so that the chip router can use them,
+and blocks the rest of every layer that holds a shape in the block. The rule
+report of run R11 found none of 26,775 shapes on M6 and M7 inside a band.
+
+7 Clock entry and insertion delay
+=================================
+
+``clk`` enters at the middle of the south edge (x 147.180 um, M5) and
+``pclk`` at the south end of the west edge (y 7.308 um, M4). The tree is
+described in the specification (section 8.2). The insertion delay of
+``clk`` in run R11, on the sign-off parasitics of each corner, is given
+below. Insertion is the latest arrival at a register or macro clock pin.
+
+.. table:: Insertion delay of ``clk``, run R11
+
+   ======  ===============  =================  =========
+   Corner  Insertion (ps)   Mean arrival (ps)  Skew (ps)
+   ======  ===============  =================  =========
+   SS      306.1            267.4              67.8
+   TT      223.4            198.1              44.9
+   FF      184.6            159.4              40.6
+   ======  ===============  =================  =========
+
+The limits are 350 ps of insertion and 80 ps of skew at every corner. The
+mean arrival here is over every register and macro clock pin, and the one
+of section 5 over the port registers only.
+
+8 Scan
+======
+
+Every flop is a scan flop. The 6,908 flops of run R11 form 16 chains of 431
+to 432 flops, stitched by location after placement, and chain k runs from
+``scan_in[k]`` to ``scan_out[k]`` on the east edge. For a shift, ``scan_en``
+is high and the same shift clock (10 ns) is applied to ``clk`` and ``pclk``.
+The clock gates then pass the clock through their test enable. Chain 0
+starts with the ``pclk`` flops of the APB bridge and passes the block's only
+lockup latch (``scan_lockup_0``, a negative-level latch on ``pclk``) before
+its first ``clk`` flop. The scan output of each flop is its inverting
+output, so a bit that has passed n flops is inverted when n is odd. No
+chain ends on the first stage of a synchronizer.
+
+The shift constraints give every scan and functional port a budget of
+3,000 ps against the mean arrival of its clock, with ``scan_in[0]`` timed
+against ``pclk`` and every other scan port against ``clk``. In functional
+mode ``scan_en`` is held low. Run R11 met the shift mode with +907 ps of
+setup at SS and +6.7 ps of hold at FF, and every one of the 16 chains
+shifted through in a simulation of the final netlist.
+
+9 Resets
+========
+
+Each reset pin passes a two-flop synchronizer in its own domain and then
+acts synchronously, because the scan flop has no asynchronous reset. Both
+edges of a reset pin therefore reach the logic two to three cycles of its
+clock later, and the clock must run while the reset is low. The ports
+during each reset are listed below. The full behaviour, with the re-arm
+time of the APB bridge, is given in the interface datasheet (section 2.2).
+
+.. table:: Ports during reset
+
+   =====================  ======  =========================================================
+   Reset                  Clock   Ports
+   =====================  ======  =========================================================
+   ``rst_n`` low          clk     ``seg_valid`` and the segment flags (``seg_enable``,
+                                  ``seg_sop``, ``seg_eop``, ``seg_error``) are 0.
+                                  ``fc_link_xoff`` and every bit of ``fc_chan_xoff`` are
+                                  1. Beats on ``pcs_*`` are ignored. ``seg_data``,
+                                  ``seg_last``, ``seg_channel`` and ``seg_empty`` are not
+                                  reset. APB accesses end with ``apb_pslverr`` high.
+   ``rst_n`` rises        clk     A beat is accepted from the fourth ``clk`` edge after
+                                  the rising edge.
+   ``presetn`` low        pclk    ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
+                                  0. The ``clk`` domain keeps receiving and delivering.
+   =====================  ======  =========================================================
+
+Run R11's four-state reset check found no control output unknown after
+reset, on the RTL and on the final netlist.
+
+10 Hand-off views
+=================
 
 ``make signoff`` writes the views below into ``build/handoff/``. The timing
 views are written one corner a session, because a view written with several
-corners loaded takes the slow clock-to-output at every corner.
+corners loaded takes the slow clock-to-output at every corner. The last
+column gives what each view was checked against.
 
 .. table:: Hand-off views
 
-   ===============================  ==============================================
-   File                             Content
-   ===============================  ==============================================
-   ``ilkrx.gds``                    Layout, with the buffer macros as black boxes
-   ``ilkrx.v``                      Final netlist, without fill, taps and decaps
-   ``ilkrx.lef``                    Abstract, with the reserved bands left free
-   ``ilkrx_SS.lib`` and so on       Timing model at SS, TT and FF
-   ``ilkrx_SS.spef`` and so on      Parasitics at SS, TT and FF (one rule set)
-   ``ilkrx.sdc``                    Functional constraints as read by the flow
-   ``ilkrx.scan_chains.txt``        Order of the flops in each scan chain
-   ``ilkrx.rules.rpt``              Manufacturability rule report
-   ===============================  ==============================================
+   =============================  ==========================================  =========================================
+   File                           Content                                     Checked by
+   =============================  ==========================================  =========================================
+   ``ilkrx.gds``                  Layout, buffer macros as black boxes        Read by ``signoff``
+   ``ilkrx.v``                    Final netlist, without fill, taps and       Read by ``signoff``, and simulated in the
+                                  decaps                                      scan shift check
+   ``ilkrx.lef``                  Block abstract, reserved bands left free    Hand-off view check: pins, edges, layers
+                                                                              and bands against the netlist
+   ``ilkrx_SS.lib`` and so on     Timing model at SS, TT and FF               Hand-off view check: pins and clocks
+                                                                              against the netlist
+   ``ilkrx_SS.spef`` and so on    Parasitics at SS, TT and FF (one rule set)  Read by ``signoff``
+   ``ilkrx_func.sdc``             Functional mode constraints                 Read by ``signoff``
+   ``ilkrx_shift.sdc``            Scan shift mode constraints                 Read by ``signoff``
+   ``ilkrx.scan_chains.txt``      Order of the flops in each chain            Scan shift check on the final netlist
+   ``ilkrx.rules.rpt``            Manufacturability rule report               Rule report of the final database
+   =============================  ==========================================  =========================================
+
+The hand-off view check (``make check-views``) compares the block LEF's pins,
+edges, layers and bands and the Liberty models' pins and clocks with the
+netlist. It was not run on R11. R11's hand-off folder holds the functional
+constraints as ``ilkrx.sdc``, and its ``signoff`` run read both modes from
+the flow's constraint files. R11's rule report fails on 143.3 um of clock
+net above the final level off M6 and M7, and passes on padding and bands.

@@ -350,10 +350,10 @@ static drop is held to 3% per rail, with 2.5 mW for each macro.
 --------------
 
 The core clock enters at the ``clk`` pin in the middle of the south edge, on
-M5. The tree builder lays out two trees from that pin, one for the flops and
-one for the 36 clock gates of the read side, each as an H-tree over clusters
-of at most 20 sinks within 30 um. Its own delay buffers (the ``delaynet_*``
-nets) balance the two, and under each gate it builds a small tree of the gated
+M5. The tree builder lays out two H-trees from that pin, one for the flops,
+over clusters of at most 20 flops within 30 um, and one for the 36 clock
+gates of the read side. Its own delay buffers (the ``delaynet_*`` nets)
+balance the two, and under each gate it builds a small tree of the gated
 flops. Skew (80 ps) and insertion delay (350 ps) are held at every corner,
 which in practice means at SS, about 1.4 times slower than TT. The plan's M7
 trunk and H-tree on M6 and M7 were dropped in run R05, because its taps

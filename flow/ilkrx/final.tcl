@@ -94,7 +94,14 @@ file delete build/handoff/$design_name.lef.full
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
-write_sdc -no_timestamp build/handoff/$design_name.sdc
+write_sdc -no_timestamp build/handoff/${design_name}_func.sdc
+
+# The shift mode is read in a session of its own. A second read_sdc here
+# would add to the functional constraints, and OpenSTA cannot replace an
+# input delay that was set against a clock pin.
+set ::env(MODE_SDC) $sdc_shift
+set ::env(MODE_OUT) build/handoff/${design_name}_shift.sdc
+exec openroad -no_init -no_splash -exit flow/ilkrx/mode_sdc.tcl >@ stdout 2>@ stdout
 
 tee -file build/flow/reports/final.area.rpt -quiet {report_design_area}
 write_layout_image final

@@ -9,6 +9,7 @@
 set design_name        ilkrx
 set netlist            build/synth/ilkrx.v
 set sdc_func           flow/constraints/ilkrx_func.sdc
+set sdc_shift          flow/constraints/ilkrx_shift.sdc
 set rules_script       flow/rules.py
 set rules_tcl          build/rules/ilkrx_rules.tcl
 

@@ -164,6 +164,7 @@ signoff-pass: final handoff
 	cat build/handoff/ilkrx.rules.rpt; \
 	$(MAKE) --no-print-directory check-util || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=build/flow/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 # From a clean checkout: the full build and a sign-off pass, then the ECO

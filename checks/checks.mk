@@ -15,10 +15,15 @@ SCAN_DB        ?= build/flow/scan.odb
 SCAN_CHAINS    ?= build/flow/scan_chains.txt
 UTIL_STAGES    ?= floorplan=build/flow/floorplan.odb \
                   $(foreach stage,place cts route final,$(if $(wildcard build/flow/$(stage).odb),$(stage)=build/flow/$(stage).odb))
+VIEWS_DIR      ?= build/handoff
+VIEWS_DB       ?= build/flow/final.odb
+VIEWS_LEF      ?= $(VIEWS_DIR)/ilkrx.lef
+VIEWS_NETLIST  ?= $(VIEWS_DIR)/ilkrx.v
+VIEWS_LIBERTY  ?= $(foreach corner,SS TT FF,$(corner)=$(VIEWS_DIR)/ilkrx_$(corner).lib)
 
-.PHONY: checks check-reset check-slvt check-clock check-rules check-util check-scan
+.PHONY: checks check-reset check-slvt check-clock check-rules check-util check-scan check-views
 
-checks: check-reset check-slvt check-clock check-rules check-util check-scan
+checks: check-reset check-slvt check-clock check-rules check-util check-scan check-views
 
 # Four-state reset, on the RTL and on a netlist when one is named
 check-reset:
@@ -41,3 +46,9 @@ check-util:
 # Shift through every chain of the netlist written from SCAN_DB
 check-scan:
 	$(PYTHON) checks/scan_shift/run.py --db $(SCAN_DB) --chains $(SCAN_CHAINS)
+
+# LEF and Liberty as chip integration receives them, against the hand-off
+# netlist and the die of VIEWS_DB
+check-views:
+	$(PYTHON) checks/handoff_views.py --db $(VIEWS_DB) --lef $(VIEWS_LEF) --netlist $(VIEWS_NETLIST) \
+	  $(addprefix --liberty ,$(VIEWS_LIBERTY))

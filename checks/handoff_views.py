@@ -7,7 +7,7 @@ import argparse
 import json
 import re
 import sys
-from collections import Counter, defaultdict
+from collections import defaultdict
 from fractions import Fraction
 from pathlib import Path
 
@@ -26,8 +26,6 @@ PIN_PLAN = [
     (r"apb_\w+|pclk|presetn|rst_n|fc_\w+", "west", "M4"),
     (r"scan_\w+", "east", "M4"),
 ]
-EDGES = ("north", "south", "west", "east")
-
 BLOCKED_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M8", "M9")
 
 

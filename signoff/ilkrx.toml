@@ -112,7 +112,7 @@ release = true
 name    = "util_rows"
 build   = "openroad -no_init -no_splash -exit tests/faults/util_rows.tcl"
 command = "make --no-print-directory check-util"
-says    = "limit 48 +- 0.5  FAIL"
+says    = "48 +- 0.5  FAIL"
 needs   = ["build/flow/floorplan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb",
            "build/flow/final.odb"]
 release = true

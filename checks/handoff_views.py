@@ -26,6 +26,7 @@ PIN_PLAN = [
     (r"apb_\w+|pclk|presetn|rst_n|fc_\w+", "west", "M4"),
     (r"scan_\w+", "east", "M4"),
 ]
+SUPPLIES = {"VDD": "primary_power", "VSS": "primary_ground"}
 BLOCKED_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M8", "M9")
 
 
@@ -41,6 +42,7 @@ class Report:
     def cannot_run(self, label, error):
         print(f"  {label:<34}cannot run: {error}  FAIL")
         self.failed.append(label)
+
 
 
 def names(items):
@@ -427,6 +429,10 @@ def check_liberty(report, corner, path, ports, design_clocks):
         if group:
             figure += f"; {name}: {names(group)}"
     report.item(f"{label} pins against netlist", figure, pins and not missing and not extra and not turned)
+
+    supplies = {group.arguments: group.attribute("pg_type") for group in cell.children("pg_pin")}
+    figure = ", ".join(f"{name} {kind}" for name, kind in sorted(supplies.items())) or "none"
+    report.item(f"{label} supply pins", figure, supplies == SUPPLIES)
 
     report.item(f"{label} clock pins", f"{' '.join(sorted(clocks)) or '-'}, design.json {' '.join(sorted(design_clocks))}",
                 clocks == design_clocks)

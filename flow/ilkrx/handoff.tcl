@@ -55,3 +55,26 @@ extract_kit_parasitics build/handoff/${design_name}_$corner.spef
 
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
   build/handoff/${design_name}_$corner.lib
+
+# Supply pins
+# write_timing_model writes VDD and VSS as plain input pins, which no chip
+# netlist connects, so they are rewritten as supply pins with a voltage map.
+set lib_file build/handoff/${design_name}_$corner.lib
+set input [open $lib_file]
+set text [read $input]
+close $input
+set supplies {VDD primary_power VSS primary_ground}
+foreach {supply pg_type} $supplies {
+  set pattern "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+  set replacement "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $pg_type;\n    }"
+  if {[regsub -all $pattern $text $replacement text] != 1} {
+    error "handoff: $lib_file holds no single plain pin $supply"
+  }
+}
+if {![regexp {\n(\s*)nom_voltage\s*:\s*([0-9.]+);} $text line indent voltage]} {
+  error "handoff: $lib_file has no nom_voltage"
+}
+set text [string map [list $line "$line\n${indent}voltage_map(VDD, $voltage);\n${indent}voltage_map(VSS, 0.00);"] $text]
+set output [open $lib_file w]
+puts -nonewline $output $text
+close $output

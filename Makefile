@@ -102,11 +102,18 @@ build/flow/eco.odb: build/flow/route.odb flow/constraints/ilkrx_func.sdc $(FLOW_
                     flow/ilkrx/eco.tcl
 	$(call run_stage,flow/ilkrx/eco.tcl,eco)
 
-# The upper clock tree is routed again once the ECO has routed every net
+# The upper clock tree is routed again once the ECO has routed every net,
+# and the whole block is repaired in a session of its own.
 trunk: build/flow/trunk.odb
 
-build/flow/trunk.odb: build/flow/eco.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
-                      flow/ilkrx/trunk.tcl flow/ilkrx/clock_trunk_route.tcl
+build/flow/trunk_pass.odb: export TRUNK_STEP := pass
+build/flow/trunk_pass.odb: build/flow/eco.odb $(FLOW_LIB) flow/ilkrx/trunk.tcl \
+                           flow/ilkrx/clock_trunk_route.tcl
+	$(call run_stage,flow/ilkrx/trunk.tcl,trunk_pass)
+
+build/flow/trunk.odb: export TRUNK_STEP := repair
+build/flow/trunk.odb: build/flow/trunk_pass.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
+                      flow/ilkrx/trunk.tcl
 	$(call run_stage,flow/ilkrx/trunk.tcl,trunk)
 
 # ----------------------------------------------------------------------------
@@ -120,8 +127,9 @@ HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),build/handoff/ilkrx_$(cor
 final: build/flow/final.odb
 
 build/flow/final.odb: export FLOW_INPUT := $(FINAL_INPUT)
-build/flow/final.odb: build/flow/$(FINAL_INPUT).odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
-                      flow/ilkrx/final.tcl flow/lib/stream.py
+build/flow/final.odb: build/flow/$(FINAL_INPUT).odb flow/constraints/ilkrx_func.sdc \
+                      flow/constraints/ilkrx_shift.sdc $(FLOW_LIB) flow/ilkrx/final.tcl \
+                      flow/ilkrx/mode_sdc.tcl flow/lib/stream.py
 	$(call run_stage,flow/ilkrx/final.tcl,final)
 
 handoff: $(HANDOFF_VIEWS)

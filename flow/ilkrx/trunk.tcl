@@ -10,52 +10,63 @@ source flow/lib/clock_guides.tcl
 source flow/ilkrx/setup.tcl
 source flow/ilkrx/clock_trunk_route.tcl
 
-open_stage eco
-set_routing_layers -signal $signal_layers
-source $rules_tcl
-
-set block [ord::get_db_block]
 set dir build/flow/reports
 file mkdir $dir
+set step $::env(TRUNK_STEP)
 
 # ----------------------------------------------------------------------------
-# Routing
+# Trunk passes
 # ----------------------------------------------------------------------------
 
 # The first pass's windows reach half of the rule report's pin access, and
 # the windows of two pins of one net keep trunk_gap apart. Nets that borrow
 # another net's window go again in groups that keep apart, with smaller
 # windows. Pin access comes from the ECO's detailed route.
-set trunk_reaches {0.5 0.25}
-set trunk_gap 0.08
-lassign [route_clock_trunks $block $rule_bands [lindex $clock_layers 0] $trunk_reaches $trunk_gap {M2 M3 M4 M5} \
-  [list -output_drc $dir/trunk_pass.drc.rpt -droute_end_iter $route_iterations -verbose 1 \
-     -no_pin_access]] \
-  trunk_nets routes nets_left pass_violations
-puts "trunk: $trunk_nets clock nets, $routes detailed routes, $nets_left nets still off their windows"
+if {$step eq "pass"} {
+  open_stage eco
+  set_routing_layers -signal $signal_layers
+  source $rules_tcl
+  set block [ord::get_db_block]
 
+  set trunk_reaches {0.5 0.25}
+  set trunk_gap 0.08
+  lassign [route_clock_trunks $block $rule_bands [lindex $clock_layers 0] $trunk_reaches $trunk_gap \
+    {M2 M3 M4 M5} [list -output_drc $dir/trunk_pass.drc.rpt -droute_end_iter $route_iterations \
+                     -verbose 1 -no_pin_access]] \
+    trunk_nets routes nets_left pass_violations
+  puts "trunk: $trunk_nets clock nets, $routes detailed routes, $nets_left nets still off their windows"
+  save_stage trunk_pass
+}
+
+# ----------------------------------------------------------------------------
 # Repair
-# The trunk passes hold every other net as special wiring, against which the
-# router checks no corner spacing (run R10: 16 markers on M2 and M3). One more
-# detailed route of the whole block, with every net on its own routing,
-# finds and clears them.
-detailed_route -output_drc $dir/trunk.drc.rpt -droute_end_iter $route_iterations -verbose 1 \
-  -no_pin_access
-set violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $dir/trunk.antenna.rpt
-
-save_stage trunk
-write_def build/flow/trunk.def
-set file [open $dir/trunk.drc.count w]
-puts $file "router violations $violations"
-close $file
-puts "trunk: $violations router violations"
-
-# ----------------------------------------------------------------------------
-# Timing
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc $sdc_func
-extract_kit_parasitics build/flow/trunk.spef {slow fast}
-write_corner_timing trunk
+# The passes hold every other net as special wiring, against which the router
+# checks no corner spacing (run R10: 16 markers on M2 and M3), so one more
+# detailed route of the whole block, with every net on its own routing, finds
+# and clears them. It runs in a session of its own: run in the session of the
+# passes, it dropped the wires of the nets that had been held.
+if {$step eq "repair"} {
+  open_stage trunk_pass
+  set_routing_layers -signal $signal_layers
+  source $rules_tcl
+
+  detailed_route -output_drc $dir/trunk.drc.rpt -droute_end_iter $route_iterations -verbose 1 \
+    -no_pin_access
+  set violations [drt::detailed_route_num_drvs]
+  check_antennas -report_file $dir/trunk.antenna.rpt
+
+  save_stage trunk
+  write_def build/flow/trunk.def
+  set file [open $dir/trunk.drc.count w]
+  puts $file "router violations $violations"
+  close $file
+  puts "trunk: $violations router violations"
+
+  # Timing
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  extract_kit_parasitics build/flow/trunk.spef {slow fast}
+  write_corner_timing trunk
+}

@@ -28,6 +28,8 @@ at the last stage reached.
    R09   R07 + ECO cbf4aaa     Sign-off            +12.5     0          +4.9    0         0     10,867
    R10   0893fad to a7ce632    Sign-off, trunk     +10.1     0          +4.5    0         17    10,826
    R11   R10 ECO, c1b0cb9      Sign-off            +11.1     0          +6.7    0         0     10,826
+   R12   R10 databases         Trunk experiments   +10.0     0          +3.3    --        0     --
+   R13   6396edb, resumed      Sign-off            +10.0     0          +3.3    0         0     10,826
    ====  ====================  ==================  ========  =========  ======  ========  ====  ===========
 
 A dash means that the run did not reach the stage that gives the figure.
@@ -39,5 +41,10 @@ database and run only the ECO stage and what follows it. R10 is the whole
 sequence from a clean checkout, ECO and clock trunk stages included (its
 DRC figure is the 16 routing-rule violations and one deck marker that the
 trunk stage left), and R11 is R10's ECO database taken through the final
-stage and sign-off without the trunk stage.
+stage and sign-off without the trunk stage. R12 tries fixes for the clock
+trunk rule on R10's databases (its row gives the trunk stage's repair route
+on R10's ECO database, flow extraction). R13 is the whole sequence from a
+clean checkout with the trunk stage; it was stopped once in the trunk stage
+by a command aimed at another process and went on from its ECO database
+with the checkout unchanged.
 R01 is timed on the netlist alone, without wires.

@@ -7,46 +7,43 @@ macros, tracks the packet state and in-band flow control of every channel,
 and delivers the payload on a 512-bit segmented valid/ready bus. It is one
 flat ASAP7 block at 1.05 GHz (952 ps at SS, 0.63 V, 100 C).
 
-![Routed layout of run R11](doc/images/route.png)
+![Routed layout of run R13](doc/images/route.png)
 
 ## Status
 
-Run R11 meets every `signoff` check at its targets: setup and hold at every
-corner in both modes, clock-pin slew and port-register skew, slew and
-capacitance, routing, DRC, LVS, IR drop and the function checks. Its
-`signoff` verdict is SIGNOFF PASS. The project's own checks pass except the
-rule report, which finds 143 um of the upper clock tree off M6 and M7 (open,
-in `signoff/pending`), so the block is not yet closed under every
-manufacturability rule. R11 is the ECO database of run R10, which ran the
-whole `make signoff` sequence from a clean checkout (commit 0893fad, brought
-to a7ce632 before the stages after detailed routing), taken through the
-final stage and sign-off without the clock trunk stage. Figures below are
-from R11 (`runs/signoff.csv`, `runs/r11_eco_signoff.rst`) unless marked.
+Run R13 (commit 6396edb) meets every `signoff` check at its targets: setup
+and hold at every corner in both modes, clock-pin slew and port-register
+skew, slew and capacitance, routing, DRC, LVS, IR drop, the outline goal and
+the function checks. Its `signoff` verdict is **SIGNOFF PASS** (28 checks
+passed; lock, frozen, antenna, rebuilt, levels and record not applicable).
+The project's own checks pass except the rule report, which still finds
+4.774 um of the upper clock tree off M6 and M7 against none (open, in
+`signoff/pending`). **The block is therefore not accepted under the
+manufacturability rules.** R13 ran `make signoff` from a fresh clone, but
+not without a stop: a command aimed at another process ended its clock trunk
+stage, and the sequence went on from its ECO database with the checkout
+unchanged (`runs/r13_signoff_trunk_stage.rst`). A second fresh clone of the
+same commit, run R14, was started to give the uninterrupted run. Figures
+below are from R13 (`runs/signoff.csv`) unless marked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 952 ps | setup WNS +11.1 ps at SS; hold WNS +6.7 ps at FF; both modes | R11, `signoff` slack |
-| Latency, first word in to output | at most 14 cycles | 10 cycles | R11, `signoff` bench, `workload` |
-| Throughput | at least 1.0 beat per cycle | 1.0 beat per cycle, 7.63 payload words per cycle; backlog drain 7.99 words per cycle | R11, `workload`, `hold` |
-| Cells (planned about 50,000) | ceiling 100,000 | 55,658 at synthesis (`NUM_CHANNELS` = 48) | R11, `signoff` size |
-| Starting utilization | 48% | 48.00% at floorplan, 51.06% final | R11, `checks/utilization.py` |
-| SLVT share | at most 25% | 3.37% of instances | R11, `checks/slvt_share.py` |
-| Outline | 4:1 strip | 290.088 x 72.360 um core, 294.408 x 76.680 um die | R11, `signoff` figures |
-| Clock skew / insertion delay | 80 ps / 350 ps | skew 67.8 ps at SS, 44.9 ps at TT, 40.6 ps at FF; insertion 306.1 ps at SS | R11, `checks/clock_tree.py` |
-| Port registers against the mean clock arrival | 47.6 ps | 26.6 ps | R11, `signoff` clocks |
-| Clock-pin slew at TT | 60 ps | 54.3 ps | R11, `signoff` clocks |
-| Static IR drop | 3% per rail | 1.49% VDD, 1.68% VSS | R11, `signoff` ir |
-| Power | -- | 109.8 mW at TT on the workload run | R11, `signoff` power |
-| Routing and DRC | clean | 0 router violations, no opens or shorts, no marker in the judged rules (the deck ran on 48 of the die's 240 windows) | R11, `signoff` routing, drc |
-| Scan shift through every chain | pass | 16 of 16 chains, final netlist | R11, `checks/scan_shift` |
-| Manufacturability rule report | clean | padding and reserved bands clean; 143.3 um of clock net above the final level off M6 and M7 | R11, `checks/rule_report.py` |
-
-The `signoff` verdict of R11 is **SIGNOFF PASS** (27 checks passed; lock,
-frozen, antenna, rebuilt, levels, faults and record not applicable), from
-`signoff run --record` in `make signoff-pass ECO=1`. The first sign-off pass
-of R10, on the routed block before the ECO, failed only on slack (one
-endpoint 13.0 ps short at SS). The project's own rule report is not part of
-the `signoff` verdict and still fails on the clock trunk layers.
+| Core clock at SS, 0.63 V, 100 C | 952 ps | setup WNS +10.0 ps at SS; hold WNS +3.3 ps at FF; both modes | R13, `signoff` slack |
+| Latency, first word in to output | at most 14 cycles | 10 cycles | R13, `signoff` bench, `workload` |
+| Throughput | at least 1.0 beat per cycle | 1.0 beat per cycle, 7.63 payload words per cycle; backlog drain 7.99 words per cycle | R13, `workload`, `hold` |
+| Cells (planned about 50,000) | ceiling 100,000 | 55,658 at synthesis (`NUM_CHANNELS` = 48) | R13, `signoff` size |
+| Starting utilization | 48% | 48.00% at floorplan, 51.06% final | R13, `checks/utilization.py` |
+| SLVT share | at most 25% | 3.37% of standard cells | R13, `checks/slvt_share.py` |
+| Outline | 4:1 strip, die at most 22,600 um2 | 290.088 x 72.360 um core, 294.408 x 76.680 um die (22,575 um2) | R13, `signoff` goals |
+| Clock skew / insertion delay | 80 ps / 350 ps | skew 74.1 ps at SS, 53.9 ps at TT, 49.2 ps at FF; insertion 310.5 ps at SS | R13, `checks/clock_tree.py` |
+| Port registers against the mean clock arrival | 47.6 ps | 26.2 ps | R13, `signoff` clocks |
+| Clock-pin slew at TT | 60 ps | 54.3 ps | R13, `signoff` clocks |
+| Static IR drop | 3% per rail | 1.49% VDD, 1.70% VSS | R13, `signoff` ir |
+| Power | -- | 109.8 mW at TT on the workload run | R13, `signoff` power |
+| Routing and DRC | clean | 0 router violations, no opens or shorts, no marker in the judged rules | R13, `signoff` routing, drc |
+| Scan shift through every chain | pass | 16 of 16 chains, final netlist | R13, `checks/scan_shift` |
+| Hand-off views | pins, edges, layers, bands, clocks | LEF and Liberty at SS, TT and FF pass | R13, `checks/handoff_views.py` |
+| Manufacturability rule report | clean | padding and reserved bands clean; **4.774 um** of clock net above the final level off M6 and M7 | R13, `checks/rule_report.py` |
 
 Closed: specification and interface datasheet, Murphi models, Python
 reference model, the whole RTL at full size (frozen), the testbench (twelve
@@ -56,27 +53,107 @@ for the kit's corner spread, synthesis, floorplan, power grid, scan
 stitching (16 chains of 431 to 432 flops, each shifted through in
 simulation of the final netlist), clock tree with the split of wide
 final-level nets, global and detailed routing with no overflow and no
-router violations, the scripted ECO stage, fill, GDS and the hand-off views
-(GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC, scan chain order
-and the rule report).
+router violations, the scripted ECO stage, the clock trunk stage with its
+repair route, fill, GDS and the hand-off views (GDS, netlist, LEF, Liberty
+and SPEF at SS, TT and FF, SDC of both modes, scan chain order and the rule
+report), the hand-off view check, and planted faults for every own check.
 
-Open: the rule report's clock trunk length off M6 and M7 (143.3 um, at most
-8.0 um on any net). Lifting the global-route guides of the upper tree to M6
-and M7 before detailed routing took it from 1,574 um (R07) to about 145 um.
-The clock trunk stage (`make trunk`, in the sequence with `TRUNK=1`) routes
-the upper tree again with every other net held and M2 to M5 blocked outside
-windows round its pins. In R10 it took the figure to 7.1 um, but its routes
-broke corner spacing against the held wiring (16 routing-rule violations and
-one deck marker, which the detailed router did not report), so it is left
-out of the default sequence; routing the nets that still left their windows
-in separate groups changed nothing. The clock tree is the tree builder's
-from each clock pin, with the project's own macro clock buffers, clock-gate
-feed and delay buffers and leaf splits; the plan's own trunk and H-tree
-(specification, section 8.2) were tried in run R05 and dropped, since their
-taps carried 36 to 569 sinks. R11's final stage and sign-off ran on R10's
-build after a change of the Makefile only; no single uninterrupted run of
-the sequence at commit c1b0cb9 has been made. The RTL changed once after the
+Open:
+
+- The rule report's clock trunk length off M6 and M7: 4.774 um on six of
+  the 184 nets above the final level, against none. The clock trunk stage
+  after the ECO routes those nets again with every other net held and M2 to
+  M5 blocked outside windows round their pins, cut apart between pins of one
+  net, and a repair route of the whole block follows. It took the figure
+  from 143.3 um (R11) to 4.774 um. What is left is three clock gates whose
+  own `CLK` window lies between `GCLK` and the root buffer of the gated tree
+  and lends the router a way on M3 to M5 (4.1 um), and short M5 pieces under
+  M7 bands (0.6 um). Run R12 records the causes and three attempts; cutting
+  apart the windows of pins of different nets is written
+  (`runs/experiments/trunk_windows_across_nets.patch`) but not yet run.
+- No uninterrupted `make signoff` at the head commit has finished yet (R13
+  was stopped once; R14 was running when these figures were written).
+- The integration notes and the specification's clock tree section quote
+  run R11, whose pins, macros and outline are the same as R13's; their
+  clock figures are R11's (skew 67.8 ps at SS before the trunk stage).
+- The planted faults that need the routed build (`release = true`) have run
+  by hand and in a copy of the configuration, not yet in a `--release` run;
+  the rule report's own fault cannot be shown while the check fails on the
+  clean build.
+
+The clock tree is the tree builder's from each clock pin, with the
+project's own macro clock buffers, clock-gate feed and delay buffers and
+leaf splits (specification, section 8.2). The RTL changed once after the
 freeze, in form only, so that the four-state reset check can compile it.
+
+## Pins and macros
+
+The pins follow the specification's pin plan (section 6.4). Their order
+along each edge in run R13 is listed below (generated by
+`runs/analysis/handoff_tables.tcl`); x counts from the west end of the die
+and y from its south end.
+
+| Edge | Ports | Group | Layer | Pins | From (um) | To (um) |
+|---|---|---|---|---:|---:|---:|
+| north | `pcs_ctrl[0]`, `pcs_data[63:0]` | `pcs_*` | M5 | 65 | 3.324 | 33.228 |
+| north | `pcs_ctrl[1]`, `pcs_data[127:64]` | `pcs_*` | M5 | 65 | 35.580 | 63.132 |
+| north | `pcs_ctrl[2]`, `pcs_data[191:128]` | `pcs_*` | M5 | 65 | 68.124 | 97.644 |
+| north | `pcs_ctrl[3]`, `pcs_data[255:192]` | `pcs_*` | M5 | 65 | 104.412 | 129.948 |
+| north | `pcs_valid` | `pcs_*` | M5 | 1 | 147.180 | 147.180 |
+| north | `pcs_ctrl[4]`, `pcs_data[319:256]` | `pcs_*` | M5 | 65 | 164.460 | 190.044 |
+| north | `pcs_ctrl[5]`, `pcs_data[383:320]` | `pcs_*` | M5 | 65 | 196.764 | 226.284 |
+| north | `pcs_ctrl[6]`, `pcs_data[447:384]` | `pcs_*` | M5 | 65 | 231.324 | 258.828 |
+| north | `pcs_ctrl[7]`, `pcs_data[511:448]` | `pcs_*` | M5 | 65 | 261.180 | 291.084 |
+| south | `seg_data[63:0]` | `seg_data`, `seg_valid`, `seg_ready` | M5 | 64 | 3.324 | 33.228 |
+| south | `seg_data[127:64]` | `seg_data`, `seg_valid`, `seg_ready` | M5 | 64 | 35.580 | 63.132 |
+| south | `seg_data[191:128]` | `seg_data`, `seg_valid`, `seg_ready` | M5 | 64 | 68.124 | 97.644 |
+| south | `seg_data[255:192]` | `seg_data`, `seg_valid`, `seg_ready` | M5 | 64 | 104.412 | 129.900 |
+| south | `seg_valid` | `seg_data`, `seg_valid`, `seg_ready` | M5 | 1 | 132.252 | 132.252 |
+| south | `seg_ready` | `seg_data`, `seg_valid`, `seg_ready` | M5 | 1 | 132.588 | 132.588 |
+| south | `seg_enable[2:0]` | `seg_*` sideband | M5 | 3 | 132.924 | 133.596 |
+| south | `seg_sop[2:0]` | `seg_*` sideband | M5 | 3 | 133.932 | 134.604 |
+| south | `seg_eop[2:0]` | `seg_*` sideband | M5 | 3 | 134.940 | 135.660 |
+| south | `seg_error[2:0]` | `seg_*` sideband | M5 | 3 | 140.604 | 141.324 |
+| south | `seg_empty[8:0]` | `seg_*` sideband | M5 | 9 | 141.660 | 144.348 |
+| south | `seg_last[4:0]` | `seg_*` sideband | M5 | 5 | 144.684 | 146.028 |
+| south | `clk` | `clk` | M5 | 1 | 147.180 | 147.180 |
+| south | `seg_last[8:5]` | `seg_*` sideband | M5 | 4 | 148.380 | 149.388 |
+| south | `seg_channel[23:0]` | `seg_*` sideband | M5 | 24 | 149.724 | 162.156 |
+| south | `seg_data[319:256]` | `seg_data`, `seg_valid`, `seg_ready` | M5 | 64 | 164.508 | 190.044 |
+| south | `seg_data[383:320]` | `seg_data`, `seg_valid`, `seg_ready` | M5 | 64 | 196.764 | 226.284 |
+| south | `seg_data[447:384]` | `seg_data`, `seg_valid`, `seg_ready` | M5 | 64 | 231.324 | 258.828 |
+| south | `seg_data[511:448]` | `seg_data`, `seg_valid`, `seg_ready` | M5 | 64 | 261.180 | 291.084 |
+| west | `pclk` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 1 | 7.308 | 7.308 |
+| west | `presetn` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 1 | 7.644 | 7.644 |
+| west | `apb_paddr[11:0]` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 12 | 7.980 | 16.236 |
+| west | `apb_penable` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 1 | 16.572 | 16.572 |
+| west | `apb_prdata[31:0]` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 32 | 16.908 | 31.740 |
+| west | `apb_pready` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 1 | 32.076 | 32.076 |
+| west | `apb_psel` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 1 | 32.412 | 32.412 |
+| west | `apb_pslverr` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 1 | 32.748 | 32.748 |
+| west | `apb_pwdata[31:0]` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 32 | 33.084 | 43.260 |
+| west | `apb_pwrite` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 1 | 43.596 | 43.596 |
+| west | `rst_n` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 1 | 43.932 | 43.932 |
+| west | `fc_link_xoff` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 1 | 44.268 | 44.268 |
+| west | `fc_chan_xoff[47:0]` | APB, `pclk`, `presetn`, `rst_n`, `fc_*` | M4 | 48 | 44.604 | 69.372 |
+| east | `scan_en` | `scan_*` | M4 | 1 | 7.836 | 7.836 |
+| east | `scan_in[15:0]` | `scan_*` | M4 | 16 | 13.788 | 38.316 |
+| east | `scan_out[15:0]` | `scan_*` | M4 | 16 | 39.660 | 68.844 |
+
+The nine macros stand in one row. Their lower-left corners in run R13 are
+listed below.
+
+| Instance | Master | x (um) | y (um) | Orientation |
+|---|---|---:|---:|---|
+| `u_lane_ram_0.u_macro` | fakeregfile_128x64 | 14.094 | 19.440 | MY |
+| `u_lane_ram_1.u_macro` | fakeregfile_128x64 | 46.332 | 19.440 | MY |
+| `u_lane_ram_2.u_macro` | fakeregfile_128x64 | 78.570 | 19.440 | MY |
+| `u_lane_ram_3.u_macro` | fakeregfile_128x64 | 110.808 | 19.440 | MY |
+| `u_flags_ram.u_macro` | fakeregfile_128x64 | 143.046 | 19.440 | MY |
+| `u_lane_ram_4.u_macro` | fakeregfile_128x64 | 175.230 | 19.440 | MY |
+| `u_lane_ram_5.u_macro` | fakeregfile_128x64 | 207.468 | 19.440 | MY |
+| `u_lane_ram_6.u_macro` | fakeregfile_128x64 | 239.706 | 19.440 | MY |
+| `u_lane_ram_7.u_macro` | fakeregfile_128x64 | 271.944 | 19.440 | MY |
 
 Pin order, macro placement and the hand-off views are described in the
 integration notes (`doc/integration.rst`). The RTL is frozen at commit
@@ -114,6 +191,7 @@ SIGNOFF PASS counts as signed off.
 | `make bench` | `signoff` on the RTL and testbench, with coverage and mutants |
 | `make place` | Synthesis, floorplan, global and detailed placement |
 | `make route` | On to scan stitching, clock tree, global and detailed routing |
-| `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`) |
-| `make signoff-pass` | One sign-off pass on the build as it stands: final views, the whole `signoff` run with `--record`, and the project's own checks (`ECO=1` from the ECO database, `TRUNK=1` with the clock trunk stage) |
+| `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`) |
+| `make signoff-pass` | One sign-off pass on the build as it stands: final views, the whole `signoff` run with `--record`, and the project's own checks (`ECO=1` from the clock trunk stage after the ECO) |
+| `make checks`, `make check-views` | The project's own checks on the build as it stands; the hand-off view check alone |
 | `make eco`, `make trunk` | The ECO stage on the routed database (clock split, timing repair, guide lift, detailed route of every net), and the clock trunk stage after it |

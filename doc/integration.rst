@@ -8,11 +8,11 @@ ilkrx integration notes
 
 ilkrx is delivered as one flat hard block for the ASAP7 chip floorplan. It
 sits between the PCS to its north and the packet buffer to its south. The
-figures in this document come from run R11, which signed off with SIGNOFF
-PASS. Its final stage and sign-off ran at commit c1b0cb9 on the ECO database
-of run R10, whose stages were built from a clean checkout of commit 0893fad,
-brought to a7ce632 before the stages after detailed routing. The pin and
-macro tables were written by ``runs/analysis/handoff_tables.tcl`` from R11's
+figures in this document come from run R13 (commit 6396edb), which signed
+off with SIGNOFF PASS. R13 ran ``make signoff`` from a clean checkout; it was
+stopped once in the clock trunk stage and went on from its ECO database with
+the checkout unchanged. The pin and macro tables were written by
+``runs/analysis/handoff_tables.tcl`` from R13's
 final database.
 
 1 Outline
@@ -28,9 +28,9 @@ document are measured from the lower-left corner of the die.
 
 The nine ``fakeregfile_128x64`` macros (8.36 x 33.6 um each) stand in one
 row across the strip, mirrored (MY), so that the M4 pins of each face east
-into its own gap. Their lower-left corners in run R11 are listed below.
+into its own gap. Their lower-left corners in run R13 are listed below.
 
-.. table:: Macro placement, run R11
+.. table:: Macro placement, run R13
 
    ========================  ==================  =======  ======  ===========
    Instance                  Master              x (um)   y (um)  Orientation
@@ -58,12 +58,12 @@ it for SS and FF (specification, section 4). Each macro's ``rclk`` and
 
 The pins follow the pin plan of the specification (section 6.4). Pins of the
 north and south edges are on M5 and those of the west and east edges on M4,
-and none lies in a reserved band. The order along each edge in run R11 is
+and none lies in a reserved band. The order along each edge in run R13 is
 given below. Positions are pin centres, x from the west end of the die and y
 from its south end, and each row is a run of neighbouring pins of one group
 of the pin plan.
 
-.. table:: Pin order, run R11
+.. table:: Pin order, run R13
 
    =====  ======================================  ===============================================  =====  ====  =========  =======
    Edge   Ports                                   Group                                            Layer  Pins  From (um)  To (um)
@@ -125,20 +125,20 @@ block's grid uses M1, M2, M5, M8 and M9. M8 and M9 carry all its long power
 wiring, and the chip grid joins it on M9. The static drop limit of 3% per
 rail (specification, section 8.1) covers the chip grid and the block
 together, because the drops add. The block's share is given below, from the
-sign-off of run R11 (static, with ideal supplies at the M9 pins, 2.5 mW
+sign-off of run R13 (static, with ideal supplies at the M9 pins, 2.5 mW
 assumed for each buffer macro, 0.70 V).
 
-.. table:: Static drop, run R11
+.. table:: Static drop, run R13
 
    ======  ===========  =========  ==================================
    Rail    Block drop   Limit      Left for the chip grid
    ======  ===========  =========  ==================================
    VDD     1.49%        3%         1.51% (10.6 mV)
-   VSS     1.68%        3%         1.32% (9.2 mV)
+   VSS     1.70%        3%         1.30% (9.1 mV)
    ======  ===========  =========  ==================================
 
 The worst points were 10.4 mV at ``u_lane_ram_5.u_macro`` on VDD and
-11.8 mV at ``clkbuf_5_6_0_clk_regs`` on VSS. Power was 109.8 mW at TT on the
+11.9 mV at ``clkbuf_5_6_0_clk_regs`` on VSS. Power was 109.8 mW at TT on the
 workload run.
 
 5 Timing at the boundary
@@ -169,9 +169,9 @@ to the receiver.
 Every minimum delay is 0. ``clk`` and ``pclk`` are asynchronous, and every
 path between them is bounded to one core period (952 ps) with no hold
 check. ``rst_n`` and ``presetn`` are asynchronous inputs, each bounded to 952
-ps into its own synchronizer with no hold check. In run R11 the mean
-arrival of ``clk`` at its 1,167 port registers was 260.6 ps at SS, 193.7 ps
-at TT and 156.2 ps at FF, and every port register lay within 26.6 ps of it
+ps into its own synchronizer with no hold check. In run R13 the mean
+arrival of ``clk`` at its 1,167 port registers was 260.4 ps at SS, 193.6 ps
+at TT and 156.2 ps at FF, and every port register lay within 26.2 ps of it
 at SS (limit 47.6 ps, 5% of the period). The mean arrival of ``pclk`` was
 62.7 ps at SS.
 
@@ -182,9 +182,9 @@ M6 has four horizontal bands and M7 sixteen vertical bands, kept free for
 chip wiring (specification, section 7). Each is 57 tracks (3.648 um) wide,
 and together they hold at least 20% of each layer's tracks. The positions
 follow from the core size and are written by the rule script at build time.
-Those of run R11 are given below.
+Those of run R13 are given below.
 
-.. table:: Reserved bands, run R11
+.. table:: Reserved bands, run R13
 
    =====  =====  =========================================================
    Layer  Bands  Lower or west edges (um)
@@ -197,7 +197,7 @@ Those of run R11 are given below.
 
 The block LEF leaves the bands free, so that the chip router can use them,
 and blocks the rest of every layer that holds a shape in the block. The rule
-report of run R11 found none of 26,775 shapes on M6 and M7 inside a band.
+report of run R13 found none of 28,436 shapes on M6 and M7 inside a band.
 
 7 Clock entry and insertion delay
 =================================
@@ -205,17 +205,17 @@ report of run R11 found none of 26,775 shapes on M6 and M7 inside a band.
 ``clk`` enters at the middle of the south edge (x 147.180 um, M5) and
 ``pclk`` at the south end of the west edge (y 7.308 um, M4). The tree is
 described in the specification (section 8.2). The insertion delay of
-``clk`` in run R11, on the sign-off parasitics of each corner, is given
+``clk`` in run R13, on the sign-off parasitics of each corner, is given
 below. Insertion is the latest arrival at a register or macro clock pin.
 
-.. table:: Insertion delay of ``clk``, run R11
+.. table:: Insertion delay of ``clk``, run R13
 
    ======  ===============  =================  =========
    Corner  Insertion (ps)   Mean arrival (ps)  Skew (ps)
    ======  ===============  =================  =========
-   SS      306.1            267.4              67.8
-   TT      223.4            198.1              44.9
-   FF      184.6            159.4              40.6
+   SS      310.5            267.3              74.1
+   TT      230.8            198.1              53.9
+   FF      191.9            159.4              49.2
    ======  ===============  =================  =========
 
 The limits are 350 ps of insertion and 80 ps of skew at every corner. The
@@ -225,7 +225,7 @@ of section 5 over the port registers only.
 8 Scan
 ======
 
-Every flop is a scan flop. The 6,908 flops of run R11 form 16 chains of 431
+Every flop is a scan flop. The 6,908 flops of run R13 form 16 chains of 431
 to 432 flops, stitched by location after placement, and chain k runs from
 ``scan_in[k]`` to ``scan_out[k]`` on the east edge. For a shift, ``scan_en``
 is high and the same shift clock (10 ns) is applied to ``clk`` and ``pclk``.
@@ -239,8 +239,8 @@ chain ends on the first stage of a synchronizer.
 The shift constraints give every scan and functional port a budget of
 3,000 ps against the mean arrival of its clock, with ``scan_in[0]`` timed
 against ``pclk`` and every other scan port against ``clk``. In functional
-mode ``scan_en`` is held low. Run R11 met the shift mode with +907 ps of
-setup at SS and +6.7 ps of hold at FF, and every one of the 16 chains
+mode ``scan_en`` is held low. Run R13 met the shift mode with +907 ps of
+setup at SS and +3.3 ps of hold at FF, and every one of the 16 chains
 shifted through in a simulation of the final netlist.
 
 9 Resets
@@ -270,7 +270,7 @@ time of the APB bridge, is given in the interface datasheet (section 2.2).
                                   0. The ``clk`` domain keeps receiving and delivering.
    =====================  ======  =========================================================
 
-Run R11's four-state reset check found no control output unknown after
+Run R13's four-state reset check found no control output unknown after
 reset, on the RTL and on the final netlist.
 
 10 Hand-off views
@@ -286,23 +286,26 @@ column gives what each view was checked against.
    =============================  ==========================================  =========================================
    File                           Content                                     Checked by
    =============================  ==========================================  =========================================
-   ``ilkrx.gds``                  Layout, buffer macros as black boxes        Read by ``signoff``
-   ``ilkrx.v``                    Final netlist, without fill, taps and       Read by ``signoff``, and simulated in the
-                                  decaps                                      scan shift check
+   ``ilkrx.gds``                  Layout, buffer macros as black boxes        Copy of the GDS that ``signoff`` reads
+   ``ilkrx.v``                    Final netlist, without fill, taps and       Simulated in the scan shift and reset
+                                  decaps                                      checks; ports in the hand-off view check
    ``ilkrx.lef``                  Block abstract, reserved bands left free    Hand-off view check: pins, edges, layers
                                                                               and bands against the netlist
    ``ilkrx_SS.lib`` and so on     Timing model at SS, TT and FF               Hand-off view check: pins and clocks
                                                                               against the netlist
-   ``ilkrx_SS.spef`` and so on    Parasitics at SS, TT and FF (one rule set)  Read by ``signoff``
-   ``ilkrx_func.sdc``             Functional mode constraints                 Read by ``signoff``
-   ``ilkrx_shift.sdc``            Scan shift mode constraints                 Read by ``signoff``
+   ``ilkrx_SS.spef`` and so on    Parasitics at SS, TT and FF (one rule set)  Clock skew and insertion check
+   ``ilkrx_func.sdc``             Functional mode constraints                 Written from the constraints that
+                                                                              ``signoff`` reads
+   ``ilkrx_shift.sdc``            Scan shift mode constraints                 Written from the constraints that
+                                                                              ``signoff`` reads
    ``ilkrx.scan_chains.txt``      Order of the flops in each chain            Scan shift check on the final netlist
    ``ilkrx.rules.rpt``            Manufacturability rule report               Rule report of the final database
    =============================  ==========================================  =========================================
 
 The hand-off view check (``make check-views``) compares the block LEF's pins,
-edges, layers and bands and the Liberty models' pins and clocks with the
-netlist. It was not run on R11. R11's hand-off folder holds the functional
-constraints as ``ilkrx.sdc``, and its ``signoff`` run read both modes from
-the flow's constraint files. R11's rule report fails on 143.3 um of clock
-net above the final level off M6 and M7, and passes on padding and bands.
+edges, layers and bands and the Liberty models' pins, supply pins and clocks
+with the netlist, and passed on R13's views. ``signoff`` extracts its own
+parasitics and reads the constraints from the flow's files, so the hand-off
+SPEF and SDC are checked only as the own clock check reads the SPEF. R13's
+rule report fails on 4.774 um of clock net above the final level off M6 and
+M7, and passes on padding and bands.

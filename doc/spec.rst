@@ -370,16 +370,16 @@ the gate's clock pin off the nets above it, so that those nets reach buffers
 only and take the clock layers. A final-level net whose sinks spread over more
 than 40 um is cut in two at the middle of their extent, and the far half gets
 a copy of the driver. The ECO stage repeats this split ahead of its timing
-repair. In run R11 the clock tree stage split six nets spread over 40.7 to
+repair. In run R13 the clock tree stage split six nets spread over 40.7 to
 67.9 um, and the ECO stage found none. The macro inputs need about 55 ps of
 hold with the 10% margin, against about 34 ps of flop clock-to-output at FF,
 so their hold buffers are budgeted in the gaps.
 
-The cells of the tree in run R11 are listed below by the step that placed
+The cells of the tree in run R13 are listed below by the step that placed
 them. A level is the number of cells from the ``clk`` pin, up to and including
 the cell.
 
-.. table:: Clock tree cells, run R11
+.. table:: Clock tree cells, run R13
 
    ========================  ====================  =====  ========
    Step                      Cells                 Count  Levels
@@ -404,22 +404,22 @@ old ends by stacks of guides. After the ECO, the clock trunk stage routes
 these nets again with every other net held as fixed wiring and M2 to M5
 blocked outside small windows round their pins, with the windows of two pins
 of one net cut apart. A detailed route of the whole block then repairs the
-spacing that the held wiring hid from the router. Run R11 was made without the
-clock trunk stage. Its 184 nets above the final level have 4,711 um on M6 and
-M7 and 143.3 um on M2 to M5 outside pin access.
+spacing that the held wiring hid from the router. In run R13 the 184 nets
+above the final level have 5,058 um on M6 and M7 and 4.8 um on M2 to M5
+outside pin access, against 143.3 um in run R11, which had no trunk stage.
 
-The skew and insertion delay of run R11 (extracted parasitics at each corner,
-final database without the clock trunk stage) are given below. Skew and
+The skew and insertion delay of run R13 (extracted parasitics at each corner,
+final database) are given below. Skew and
 insertion are taken over every register and macro clock pin.
 
-.. table:: Clock tree timing, run R11
+.. table:: Clock tree timing, run R13
 
    ======  =========  ==============  =================
    Corner  Skew (ps)  Insertion (ps)  Mean arrival (ps)
    ======  =========  ==============  =================
-   SS      67.8       306.1           267.4
-   TT      44.9       223.4           198.1
-   FF      40.6       184.6           159.4
+   SS      74.1       310.5           267.3
+   TT      53.9       230.8           198.1
+   FF      49.2       191.9           159.4
    ======  =========  ==============  =================
 
 8.3 Port timing

@@ -146,6 +146,12 @@ report stays open. The remaining length comes from clock gates whose input
 and output pins lie on two different nets above the final level inside one
 cell, so the window of one lends the other a way between its own pins.
 Cutting apart the windows of pins of different nets in the same way, which
-would close that way, has not been run yet. Padding or a keep-out round the
+would close that way, was tried on R10's ECO database after run R13 had
+started (``runs/experiments/trunk_windows_across_nets.patch``, 6 threads).
+Its first pass did not converge: the router stayed between 49 and 168
+violations for 33 iterations, with 34,928 blockages against 26,018 and 22 GB
+of memory, and the run was stopped. The cuts of 0.08 um between pins of
+neighbouring cells leave slivers of blockage that the router cannot keep its
+spacing to. Padding or a keep-out round the
 clock cells' pins, the third candidate fix, was not tried either, because it
 needs a new placement and the clock tree built on it.

@@ -68,9 +68,10 @@ Open:
   from 143.3 um (R11) to 4.774 um. What is left is three clock gates whose
   own `CLK` window lies between `GCLK` and the root buffer of the gated tree
   and lends the router a way on M3 to M5 (4.1 um), and short M5 pieces under
-  M7 bands (0.6 um). Run R12 records the causes and three attempts; cutting
-  apart the windows of pins of different nets is written
-  (`runs/experiments/trunk_windows_across_nets.patch`) but not yet run.
+  M7 bands (0.6 um). Run R12 records the causes and the attempts; cutting
+  apart the windows of pins of different nets as well
+  (`runs/experiments/trunk_windows_across_nets.patch`) did not converge in
+  its first pass and was stopped.
 - No uninterrupted `make signoff` at the head commit has finished yet (R13
   was stopped once; R14 was running when these figures were written).
 - The integration notes and the specification's clock tree section quote

@@ -30,6 +30,7 @@ at the last stage reached.
    R11   R10 ECO, c1b0cb9      Sign-off            +11.1     0          +6.7    0         0     10,826
    R12   R10 databases         Trunk experiments   +10.0     0          +3.3    --        0     --
    R13   6396edb, resumed      Sign-off            +10.0     0          +3.3    0         0     10,826
+   R14   6396edb               Sign-off            +10.0     0          +3.3    0         0     10,826
    ====  ====================  ==================  ========  =========  ======  ========  ====  ===========
 
 A dash means that the run did not reach the stage that gives the figure.
@@ -46,5 +47,6 @@ trunk rule on R10's databases (its row gives the trunk stage's repair route
 on R10's ECO database, flow extraction). R13 is the whole sequence from a
 clean checkout with the trunk stage; it was stopped once in the trunk stage
 by a command aimed at another process and went on from its ECO database
-with the checkout unchanged.
+with the checkout unchanged. R14 is the same sequence from a second fresh
+clone of that commit without a stop, and gave the same figures.
 R01 is timed on the netlist alone, without wires.

@@ -11,20 +11,21 @@ flat ASAP7 block at 1.05 GHz (952 ps at SS, 0.63 V, 100 C).
 
 ## Status
 
-Run R13 (commit 6396edb) meets every `signoff` check at its targets: setup
-and hold at every corner in both modes, clock-pin slew and port-register
-skew, slew and capacitance, routing, DRC, LVS, IR drop, the outline goal and
-the function checks. Its `signoff` verdict is **SIGNOFF PASS** (28 checks
-passed; lock, frozen, antenna, rebuilt, levels and record not applicable).
-The project's own checks pass except the rule report, which still finds
-4.774 um of the upper clock tree off M6 and M7 against none (open, in
-`signoff/pending`). **The block is therefore not accepted under the
-manufacturability rules.** R13 ran `make signoff` from a fresh clone, but
-not without a stop: a command aimed at another process ended its clock trunk
-stage, and the sequence went on from its ECO database with the checkout
-unchanged (`runs/r13_signoff_trunk_stage.rst`). A second fresh clone of the
-same commit, run R14, was started to give the uninterrupted run. Figures
-below are from R13 (`runs/signoff.csv`) unless marked.
+Run R14, one uninterrupted `make signoff` from a fresh clone of commit
+6396edb, meets every `signoff` check at its targets: setup and hold at every
+corner in both modes, clock-pin slew and port-register skew, slew and
+capacitance, routing, DRC, LVS, IR drop, the outline goal and the function
+checks. Its `signoff` verdict is **SIGNOFF PASS** (28 checks passed; lock,
+frozen, antenna, rebuilt, levels and record not applicable). The project's
+own checks pass except the rule report, which still finds 4.774 um of the
+upper clock tree off M6 and M7 against none (open, in `signoff/pending`).
+**The block is therefore not accepted under the manufacturability rules.**
+The commits after 6396edb change only records, documents and open items.
+Run R13, the same sequence from an earlier clone of that commit that was
+stopped once in its clock trunk stage and went on from its ECO database,
+gave the same figures to the last digit; the table, pictures and pin tables
+below were taken from R13 and hold for R14 (`runs/r14_uninterrupted_signoff.rst`,
+`runs/r13_signoff_trunk_stage.rst`, `runs/signoff.csv`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -72,15 +73,10 @@ Open:
   apart the windows of pins of different nets as well
   (`runs/experiments/trunk_windows_across_nets.patch`) did not converge in
   its first pass and was stopped.
-- No uninterrupted `make signoff` at the head commit has finished yet (R13
-  was stopped once; R14 was running when these figures were written).
-- The integration notes and the specification's clock tree section quote
-  run R11, whose pins, macros and outline are the same as R13's; their
-  clock figures are R11's (skew 67.8 ps at SS before the trunk stage).
-- The planted faults that need the routed build (`release = true`) have run
-  by hand and in a copy of the configuration, not yet in a `--release` run;
-  the rule report's own fault cannot be shown while the check fails on the
-  clean build.
+- Release 1.0: the `--release` run from a clean checkout has not been made,
+  so the planted faults that need the routed build (`release = true`) have
+  run only by hand and in a copy of the configuration; the rule report's
+  own fault cannot be shown while the check fails on the clean build.
 
 The clock tree is the tree builder's from each clock pin, with the
 project's own macro clock buffers, clock-gate feed and delay buffers and

@@ -168,6 +168,8 @@ signoff-pass: final handoff
 	$(MAKE) --no-print-directory check-reset XCHECK_NETLIST=build/flow/final.v || status=1; \
 	$(MAKE) --no-print-directory check-slvt || status=1; \
 	$(MAKE) --no-print-directory check-clock CLOCK_DB=build/flow/final.odb CLOCK_SPEF="$(SIGNOFF_SPEF)" || status=1; \
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=build/flow/final.odb CLOCK_SPEF="$(SIGNOFF_SPEF)" \
+	  CLOCK_PORT=pclk CLOCK_PERIOD_PS=10000 || status=1; \
 	$(MAKE) --no-print-directory check-rules > build/handoff/ilkrx.rules.rpt 2>&1 || status=1; \
 	cat build/handoff/ilkrx.rules.rpt; \
 	$(MAKE) --no-print-directory check-util || status=1; \

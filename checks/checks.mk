@@ -9,6 +9,7 @@ SLVT_DESIGN    ?= build/flow/final.odb
 CLOCK_DB       ?= build/flow/cts.odb
 CLOCK_SPEF     ?=
 CLOCK_PORT     ?= clk
+CLOCK_PERIOD_PS ?= 952
 RULE_DB        ?= build/flow/final.odb
 RULE_CLOCKS    ?= clk pclk
 SCAN_DB        ?= build/flow/scan.odb
@@ -35,7 +36,7 @@ check-slvt:
 
 # CLOCK_SPEF holds CORNER=FILE words, for example SS=build/flow/final_SS.spef
 check-clock:
-	$(PYTHON) checks/clock_tree.py $(CLOCK_DB) --port $(CLOCK_PORT) $(addprefix --spef ,$(CLOCK_SPEF))
+	$(PYTHON) checks/clock_tree.py $(CLOCK_DB) --port $(CLOCK_PORT) --period-ps $(CLOCK_PERIOD_PS) $(addprefix --spef ,$(CLOCK_SPEF))
 
 check-rules:
 	$(PYTHON) checks/rule_report.py $(RULE_DB) --clocks "$(RULE_CLOCKS)"

@@ -49,9 +49,10 @@ def main(argv=None):
                         help="parasitics of a corner; corners without one use a placement estimate")
     parser.add_argument("--port", default="clk")
     parser.add_argument("--period-ps", type=float, default=952.0)
-    parser.add_argument("--work", type=Path, default=ROOT / "build/checks/clock_tree")
+    parser.add_argument("--work", type=Path, default=None,
+                        help="folder of the corner files (default build/checks/clock_tree/PORT)")
     options = parser.parse_args(argv)
-    work = options.work
+    work = options.work or ROOT / "build/checks/clock_tree" / options.port
     work.mkdir(parents=True, exist_ok=True)
 
     print(f"clock_tree: {options.database}, clock {options.port}, late rise arrival at each sink, no derates")

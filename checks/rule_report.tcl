@@ -231,11 +231,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # Metal fill
-set rect [odb::new_Rect]
 foreach fill [$block getFills] {
   set layer [[$fill getTechLayer] getName]
   if {$layer in $band_layers} {
-    $fill getRect $rect
+    set rect [$fill getRect]
     puts $file "fill - $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
   }
 }

@@ -143,6 +143,14 @@ needs   = ["build/flow/final.odb", "build/rules/ilkrx_rules.tcl"]
 release = true
 
 [[fault]]
+name    = "rules_band_fill"
+build   = "openroad -no_init -no_splash -exit tests/faults/rules_band_fill.tcl"
+command = "make --no-print-directory check-rules"
+says    = "M6 band 0  fill -"
+needs   = ["build/flow/final.odb", "build/rules/ilkrx_rules.tcl"]
+release = true
+
+[[fault]]
 name    = "views_pin_inward"
 build   = "python3 tests/faults/lef_pin_inward.py"
 command = "make --no-print-directory check-views"

@@ -111,8 +111,29 @@ build/flow/trunk_pass.odb: build/flow/eco.odb $(FLOW_LIB) flow/ilkrx/trunk.tcl \
                            flow/ilkrx/clock_trunk_route.tcl
 	$(call run_stage,flow/ilkrx/trunk.tcl,trunk_pass)
 
+# Nets still off their pin access go in sessions of one group each, until
+# none is left or twelve sessions have run.
+TRUNK_ALONE_SESSIONS := 1 2 3 4 5 6 7 8 9 10 11 12
+
+build/flow/trunk_alone.odb: export TRUNK_STEP := alone
+build/flow/trunk_alone.odb: build/flow/trunk_pass.odb $(FLOW_LIB) flow/ilkrx/trunk.tcl \
+                            flow/ilkrx/clock_trunk_route.tcl
+	cp build/flow/trunk_pass.odb $@.tmp
+	mv $@.tmp $@
+	rm -f build/flow/trunk_alone.time
+	@for session in $(TRUNK_ALONE_SESSIONS); do \
+	  rm -f build/flow/trunk_alone.count; \
+	  echo "openroad flow/ilkrx/trunk.tcl > build/flow/trunk_alone_$$session.log"; \
+	  /usr/bin/time -f "trunk_alone $$session: %e s" -a -o build/flow/trunk_alone.time \
+	    $(OPENROAD) flow/ilkrx/trunk.tcl > build/flow/trunk_alone_$$session.log 2>&1 \
+	    || { tail -n 30 build/flow/trunk_alone_$$session.log; exit 1; }; \
+	  cat build/flow/trunk_alone.count; \
+	  grep -q '^off 0 ' build/flow/trunk_alone.count && break; \
+	done; \
+	touch $@
+
 build/flow/trunk.odb: export TRUNK_STEP := repair
-build/flow/trunk.odb: build/flow/trunk_pass.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
+build/flow/trunk.odb: build/flow/trunk_alone.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
                       flow/ilkrx/trunk.tcl
 	$(call run_stage,flow/ilkrx/trunk.tcl,trunk)
 

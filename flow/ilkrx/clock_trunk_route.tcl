@@ -303,20 +303,90 @@ proc trunk_leaves_windows {net regions lower_layers tools} {
 # Step
 # ----------------------------------------------------------------------------
 
-# Windows and channels of the pins of a net
-proc trunk_regions {net bands band_layer reach gap dbu} {
+# Windows of the pins of a clock gate, or of another cell whose master
+# matches one of masters, that lie on two different nets of nets, cut apart
+# as trunk_separate_windows cuts those of one net. The window of a gate's CLK
+# pin lay between its GCLK pin and the root buffer of its gated tree, and
+# GCLK's net joined them through it on M3 to M5 (runs R13 and R14: 4.1 of
+# the 4.774 um left off M6 and M7). Returns a dict from INSTANCE/PIN to the
+# cut window.
+proc trunk_cell_pin_cuts {nets masters reach gap} {
+  set names [dict create]
+  foreach net $nets {
+    dict set names [$net getName] 1
+  }
+  set pins [dict create]
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set matched 0
+      foreach pattern $masters {
+        if {[string match $pattern $master]} {
+          set matched 1
+        }
+      }
+      if {!$matched} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      dict lappend pins [$inst getName] [list [$inst getName]/[[$iterm getMTerm] getName] [$net getName] \
+        $box [trunk_window $box $reach]]
+    }
+  }
+  set cuts [dict create]
+  dict for {inst entries} $pins {
+    set count [llength $entries]
+    for {set i 0} {$i < $count} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $entries $i] key_a net_a box_a window_a
+        lassign [lindex $entries $j] key_b net_b box_b window_b
+        if {$net_a eq $net_b} {
+          continue
+        }
+        if {[dict exists $cuts $key_a]} {
+          set window_a [dict get $cuts $key_a]
+        }
+        if {[dict exists $cuts $key_b]} {
+          set window_b [dict get $cuts $key_b]
+        }
+        lassign [trunk_separate_windows [list $box_a $box_b] [list $window_a $window_b] $gap] window_a window_b
+        dict set cuts $key_a $window_a
+        dict set cuts $key_b $window_b
+      }
+    }
+  }
+  return $cuts
+}
+
+# Windows and channels of the pins of a net. A pin named in cuts keeps no
+# more of its window than its cut window.
+proc trunk_regions {net bands band_layer reach gap dbu {cuts {}}} {
   set boxes {}
+  set keys {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend keys [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
   foreach bterm [$net getBTerms] {
     foreach pin [$bterm getBPins] {
       set box [$pin getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend keys {}
     }
   }
   set windows [trunk_separate_windows $boxes [lmap box $boxes {trunk_window $box $reach}] $gap]
+  for {set index 0} {$index < [llength $keys]} {incr index} {
+    set key [lindex $keys $index]
+    if {$key ne {} && [dict exists $cuts $key]} {
+      lassign [lindex $windows $index] x0 y0 x1 y1
+      lassign [dict get $cuts $key] c0 d0 c1 d1
+      lset windows $index [list [expr {max($x0, $c0)}] [expr {max($y0, $d0)}] \
+        [expr {min($x1, $c1)}] [expr {min($y1, $d1)}]]
+    }
+  }
   set channels {}
   foreach box $boxes window $windows {
     set channel [trunk_channel $box $window $bands $band_layer $reach $dbu]
@@ -423,7 +493,7 @@ proc route_trunk_group {block nets windows channels lower_layers route_args tool
 # net's pin, so each later pass routes the nets that left in groups whose
 # windows stay apart, with its own reach. Returns {trunk_nets routes
 # left_nets violations}.
-proc route_clock_trunks {block bands band_layer reaches_um gap_um lower_layers route_args} {
+proc route_clock_trunks {block bands band_layer reaches_um gap_um lower_layers route_args {cell_masters {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set gap [expr {round($gap_um * $dbu)}]
   set tools [list [odb::new_dbWirePathItr] [odb::new_dbWirePath] [odb::new_dbWirePathShape] \
@@ -450,8 +520,10 @@ proc route_clock_trunks {block bands band_layer reaches_um gap_um lower_layers r
     set reach [expr {round($reach_um * $dbu)}]
     set regions [dict create]
     set split [dict create]
+    set cuts [trunk_cell_pin_cuts $pending $cell_masters $reach $gap]
+    puts "clock trunks, pass $pass: [dict size $cuts] cell pin windows cut apart from another net's"
     foreach net $pending {
-      set net_regions [trunk_regions $net $bands $band_layer $reach $gap $dbu]
+      set net_regions [trunk_regions $net $bands $band_layer $reach $gap $dbu $cuts]
       dict set split [$net getName] $net_regions
       dict set regions [$net getName] [concat {*}$net_regions]
     }
@@ -485,4 +557,165 @@ proc route_clock_trunks {block bands band_layer reaches_um gap_um lower_layers r
     set pending $left
   }
   return [list [llength $trunks] $routes [llength $pending] $violations]
+}
+
+# True where a wire of the net on a lower layer lies inside none of the
+# regions alone, as the rule report counts pin access: wiring that joins two
+# pins is trunk wiring even where their regions meet.
+proc trunk_off_access {net regions lower_layers tools} {
+  lassign $tools path_itr path path_shape
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia] || [lsearch -exact $lower_layers [[$shape getTechLayer] getName]] < 0} {
+        continue
+      }
+      set inside 0
+      foreach region $regions {
+        lassign $region r0 s0 r1 s1
+        if {$r0 <= [$shape xMin] && $s0 <= [$shape yMin] && [$shape xMax] <= $r1 && [$shape yMax] <= $s1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Pin access regions of a net: each pin's window at reach, and where the pin
+# lies under a band, its channel to the band's edge and reach beyond
+proc trunk_access_regions {net bands band_layer reach dbu} {
+  set regions {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set window [trunk_window $box $reach]
+    lappend regions $window
+    set channel [trunk_channel $box $window $bands $band_layer $reach $dbu]
+    if {[llength $channel]} {
+      lappend regions $channel
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      lappend regions [trunk_window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $reach]
+    }
+  }
+  return $regions
+}
+
+# Nets in groups whose spans stay clear of each other's windows: the span
+# of a net is the box of its pins grown by margin, within which its route
+# stays, so that no net of a group can borrow the window of another
+proc trunk_alone_groups {nets windows_of margin} {
+  set spans [dict create]
+  foreach net $nets {
+    set x0 inf
+    set y0 inf
+    set x1 -inf
+    set y1 -inf
+    foreach window [dict get $windows_of [$net getName]] {
+      lassign $window a0 b0 a1 b1
+      set x0 [expr {min($x0, $a0)}]
+      set y0 [expr {min($y0, $b0)}]
+      set x1 [expr {max($x1, $a1)}]
+      set y1 [expr {max($y1, $b1)}]
+    }
+    dict set spans [$net getName] [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  set groups {}
+  foreach net $nets {
+    set name [$net getName]
+    lassign [dict get $spans $name] p0 q0 p1 q1
+    set placed 0
+    for {set index 0} {$index < [llength $groups] && !$placed} {incr index} {
+      set clear 1
+      foreach other [lindex $groups $index] {
+        lassign [dict get $spans [$other getName]] r0 s0 r1 s1
+        if {$p0 < $r1 && $r0 < $p1 && $q0 < $s1 && $s0 < $q1} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lset groups $index [concat [lindex $groups $index] [list $net]]
+        set placed 1
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $net]
+    }
+  }
+  return $groups
+}
+
+# A net routed in a group can still drop from M6 to M5 and back inside the
+# window of another net of its group, or cross from its pin to the next
+# through windows of other nets' pins that abut (runs R13 and R14: the
+# 4.774 um left). The nets whose lower-layer wiring leaves check_reach_um of
+# their own pins, the rule report's pin access, are routed once more in
+# groups whose spans keep clear of each other, so that no window but a net's
+# own lies in its way. One call routes the first group only: a second
+# detailed route of one such group in the same session stopped with DRT-0053
+# (run R15), so each group goes in a session of its own. Returns {trunk_nets
+# off_nets groups violations}.
+proc route_clock_trunks_alone {block bands band_layer check_reach_um reach_um gap_um margin_um lower_layers route_args} {
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($gap_um * $dbu)}]
+  set check_reach [expr {round($check_reach_um * $dbu)}]
+  set reach [expr {round($reach_um * $dbu)}]
+  set margin [expr {round($margin_um * $dbu)}]
+  set tools [list [odb::new_dbWirePathItr] [odb::new_dbWirePath] [odb::new_dbWirePathShape] \
+    [odb::dbWireDecoder]]
+
+  set trunks {}
+  set trunk_names [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ![clock_net_is_final $net]} {
+      lappend trunks $net
+      dict set trunk_names [$net getName] 1
+    }
+  }
+
+  set off {}
+  set split [dict create]
+  set windows_of [dict create]
+  foreach net $trunks {
+    if {[trunk_off_access $net [trunk_access_regions $net $bands $band_layer $check_reach $dbu] \
+           $lower_layers $tools]} {
+      lappend off $net
+      set regions [trunk_regions $net $bands $band_layer $reach $gap $dbu]
+      dict set split [$net getName] $regions
+      dict set windows_of [$net getName] [concat {*}$regions]
+    }
+  }
+  set groups [trunk_alone_groups $off $windows_of $margin]
+  puts "clock trunks alone: [llength $off] of [llength $trunks] nets leave $check_reach_um um of their pins,\
+    [llength $groups] groups: [lmap net $off {$net getName}]"
+  if {![llength $groups]} {
+    return [list [llength $trunks] 0 0 0]
+  }
+  set group [lindex $groups 0]
+  puts "clock trunks alone: routing [llength $group] nets: [lmap net $group {$net getName}]"
+  set windows {}
+  set channels {}
+  foreach net $group {
+    lassign [dict get $split [$net getName]] net_windows net_channels
+    lappend windows {*}$net_windows
+    lappend channels {*}$net_channels
+  }
+  set violations [route_trunk_group $block $group $windows $channels $lower_layers $route_args \
+    $tools $trunk_names]
+  return [list [llength $trunks] [llength $off] [llength $groups] $violations]
 }

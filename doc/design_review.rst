@@ -99,12 +99,16 @@ The findings are listed in the following table.
           where the kit's cells are up to 1.5 times slower.             candidates, and the flags entry stores the strip
           Timed at 1.65, the read enable path failed by 131             mask as prefix parity for R1
           ps and R1 by 32 ps
-   DR-24  Run R11's clock nets above the final level had      Serious   The clock trunk stage routes those nets again after  Runs R12 and R13, rule
-          143.3 um off M6 and M7 against a limit of 0.                  the ECO, with every other net held, M2 to M5         report
+   DR-24  Run R11's clock nets above the final level had      Serious   The clock trunk stage routes those nets again after  Runs R12, R13, R15 and
+          143.3 um off M6 and M7 against a limit of 0.                  the ECO, with every other net held, M2 to M5         R17, rule report
           Sorted by cause from its database: 76.3 um of jogs            blocked outside small windows round their pins and
-          between nearby pins of one net, 41.7 um of pin                the windows of two pins of one net cut apart. A
-          access beyond 1 um, 24.6 um in or off lower-layer             detailed route of the whole block then repairs the
-          guides and 0.7 um of via pads                                 spacing against the held wiring. Open: 4.774 um
+          between nearby pins of one net, 41.7 um of pin                the windows of two pins of one net cut apart (4.774
+          access beyond 1 um, 24.6 um in or off lower-layer             um left in R13). The windows of a clock gate's CLK
+          guides and 0.7 um of via pads                                 and GCLK pins are cut apart too, and nets still off
+                                                                        their pin access are routed again in groups, one
+                                                                        per session. A detailed route of the whole block
+                                                                        then repairs the spacing against the held wiring.
+                                                                        R17: 0.000 um
    DR-25  Run R11 was spliced from R10's build after a        Minor     One uninterrupted ``make signoff`` from a fresh      Run R14 (R13 was stopped
           change of the Makefile only, so no single                     clone                                                once)
           uninterrupted ``make signoff`` made the signed-off

@@ -7,13 +7,15 @@ ilkrx integration notes
 =======================
 
 ilkrx is delivered as one flat hard block for the ASAP7 chip floorplan. It
-sits between the PCS to its north and the packet buffer to its south. The
-figures in this document come from run R13 (commit 6396edb), which signed
-off with SIGNOFF PASS. R13 ran ``make signoff`` from a clean checkout; it was
-stopped once in the clock trunk stage and went on from its ECO database with
-the checkout unchanged. The pin and macro tables were written by
-``runs/analysis/handoff_tables.tcl`` from R13's
-final database.
+sits between the PCS to its north and the packet buffer to its south. These
+notes describe release 1.0, commit 2f0800d, and their figures come from its
+release run R16: one uninterrupted ``make signoff`` from a fresh clone,
+which signed off with SIGNOFF PASS, then ``signoff run --release``. Release
+1.0 is not accepted under the manufacturability rules: its rule report finds
+4.774 um of upper clock tree off M6 and M7 (section 10). R16's figures equal
+those of the earlier runs R13 and R14 of the same flow. The pin and macro
+tables were written by ``runs/analysis/handoff_tables.tcl`` from R16's final
+database. Section 11 lists what commit 4aae001 changes.
 
 1 Outline
 =========
@@ -28,9 +30,9 @@ document are measured from the lower-left corner of the die.
 
 The nine ``fakeregfile_128x64`` macros (8.36 x 33.6 um each) stand in one
 row across the strip, mirrored (MY), so that the M4 pins of each face east
-into its own gap. Their lower-left corners in run R13 are listed below.
+into its own gap. Their lower-left corners in run R16 are listed below.
 
-.. table:: Macro placement, run R13
+.. table:: Macro placement, run R16
 
    ========================  ==================  =======  ======  ===========
    Instance                  Master              x (um)   y (um)  Orientation
@@ -58,12 +60,12 @@ it for SS and FF (specification, section 4). Each macro's ``rclk`` and
 
 The pins follow the pin plan of the specification (section 6.4). Pins of the
 north and south edges are on M5 and those of the west and east edges on M4,
-and none lies in a reserved band. The order along each edge in run R13 is
+and none lies in a reserved band. The order along each edge in run R16 is
 given below. Positions are pin centres, x from the west end of the die and y
 from its south end, and each row is a run of neighbouring pins of one group
 of the pin plan.
 
-.. table:: Pin order, run R13
+.. table:: Pin order, run R16
 
    =====  ======================================  ===============================================  =====  ====  =========  =======
    Edge   Ports                                   Group                                            Layer  Pins  From (um)  To (um)
@@ -125,10 +127,10 @@ block's grid uses M1, M2, M5, M8 and M9. M8 and M9 carry all its long power
 wiring, and the chip grid joins it on M9. The static drop limit of 3% per
 rail (specification, section 8.1) covers the chip grid and the block
 together, because the drops add. The block's share is given below, from the
-sign-off of run R13 (static, with ideal supplies at the M9 pins, 2.5 mW
+sign-off of run R16 (static, with ideal supplies at the M9 pins, 2.5 mW
 assumed for each buffer macro, 0.70 V).
 
-.. table:: Static drop, run R13
+.. table:: Static drop, run R16
 
    ======  ===========  =========  ==================================
    Rail    Block drop   Limit      Left for the chip grid
@@ -169,7 +171,7 @@ to the receiver.
 Every minimum delay is 0. ``clk`` and ``pclk`` are asynchronous, and every
 path between them is bounded to one core period (952 ps) with no hold
 check. ``rst_n`` and ``presetn`` are asynchronous inputs, each bounded to 952
-ps into its own synchronizer with no hold check. In run R13 the mean
+ps into its own synchronizer with no hold check. In run R16 the mean
 arrival of ``clk`` at its 1,167 port registers was 260.4 ps at SS, 193.6 ps
 at TT and 156.2 ps at FF, and every port register lay within 26.2 ps of it
 at SS (limit 47.6 ps, 5% of the period). The mean arrival of ``pclk`` was
@@ -182,9 +184,9 @@ M6 has four horizontal bands and M7 sixteen vertical bands, kept free for
 chip wiring (specification, section 7). Each is 57 tracks (3.648 um) wide,
 and together they hold at least 20% of each layer's tracks. The positions
 follow from the core size and are written by the rule script at build time.
-Those of run R13 are given below.
+Those of run R16 are given below.
 
-.. table:: Reserved bands, run R13
+.. table:: Reserved bands, run R16
 
    =====  =====  =========================================================
    Layer  Bands  Lower or west edges (um)
@@ -197,7 +199,7 @@ Those of run R13 are given below.
 
 The block LEF leaves the bands free, so that the chip router can use them,
 and blocks the rest of every layer that holds a shape in the block. The rule
-report of run R13 found none of 28,436 shapes on M6 and M7 inside a band.
+report of run R16 found none of 28,436 shapes on M6 and M7 inside a band.
 
 7 Clock entry and insertion delay
 =================================
@@ -205,10 +207,10 @@ report of run R13 found none of 28,436 shapes on M6 and M7 inside a band.
 ``clk`` enters at the middle of the south edge (x 147.180 um, M5) and
 ``pclk`` at the south end of the west edge (y 7.308 um, M4). The tree is
 described in the specification (section 8.2). The insertion delay of
-``clk`` in run R13, on the sign-off parasitics of each corner, is given
+``clk`` in run R16, on the sign-off parasitics of each corner, is given
 below. Insertion is the latest arrival at a register or macro clock pin.
 
-.. table:: Insertion delay of ``clk``, run R13
+.. table:: Insertion delay of ``clk``, run R16
 
    ======  ===============  =================  =========
    Corner  Insertion (ps)   Mean arrival (ps)  Skew (ps)
@@ -225,7 +227,7 @@ of section 5 over the port registers only.
 8 Scan
 ======
 
-Every flop is a scan flop. The 6,908 flops of run R13 form 16 chains of 431
+Every flop is a scan flop. The 6,908 flops of run R16 form 16 chains of 431
 to 432 flops, stitched by location after placement, and chain k runs from
 ``scan_in[k]`` to ``scan_out[k]`` on the east edge. For a shift, ``scan_en``
 is high and the same shift clock (10 ns) is applied to ``clk`` and ``pclk``.
@@ -239,7 +241,7 @@ chain ends on the first stage of a synchronizer.
 The shift constraints give every scan and functional port a budget of
 3,000 ps against the mean arrival of its clock, with ``scan_in[0]`` timed
 against ``pclk`` and every other scan port against ``clk``. In functional
-mode ``scan_en`` is held low. Run R13 met the shift mode with +907 ps of
+mode ``scan_en`` is held low. Run R16 met the shift mode with +907 ps of
 setup at SS and +3.3 ps of hold at FF, and every one of the 16 chains
 shifted through in a simulation of the final netlist.
 
@@ -270,7 +272,7 @@ time of the APB bridge, is given in the interface datasheet (section 2.2).
                                   0. The ``clk`` domain keeps receiving and delivering.
    =====================  ======  =========================================================
 
-Run R13's four-state reset check found no control output unknown after
+Run R16's four-state reset check found no control output unknown after
 reset, on the RTL and on the final netlist.
 
 10 Hand-off views
@@ -304,8 +306,25 @@ column gives what each view was checked against.
 
 The hand-off view check (``make check-views``) compares the block LEF's pins,
 edges, layers and bands and the Liberty models' pins, supply pins and clocks
-with the netlist, and passed on R13's views. ``signoff`` extracts its own
+with the netlist, and passed on R16's views. ``signoff`` extracts its own
 parasitics and reads the constraints from the flow's files, so the hand-off
-SPEF and SDC are checked only as the own clock check reads the SPEF. R13's
+SPEF and SDC are checked only as the own clock check reads the SPEF. R16's
 rule report fails on 4.774 um of clock net above the final level off M6 and
 M7, and passes on padding and bands.
+
+11 After release 1.0
+====================
+
+Commit 4aae001 changes only the clock trunk stage: the windows of a clock
+gate's CLK and GCLK pins are cut apart, and the nets above the final level
+whose lower-layer wiring still leaves 1 um of their own pins are routed
+again in groups, one group per session. Run R17 took the ECO database of
+run R14 (the same flow up to the ECO as release 1.0) through that stage, the
+final stage and a sign-off pass: SIGNOFF PASS, every own check passing, and
+the rule report clean (0.000 um of upper clock tree off M6 and M7). Against
+release 1.0, setup at SS was +9.5 ps, hold at FF +3.4 ps, port-register
+skew 26.1 ps, the skew of ``clk`` 74.0, 54.2 and 49.4 ps and its insertion
+310.5, 231.1 and 192.2 ps at SS, TT and FF; outline, pins, macros, bands and
+supplies are unchanged. R17 was not built from a clean checkout, and no
+release has been made from 4aae001 yet, so the views described above are
+those of release 1.0.

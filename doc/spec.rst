@@ -403,10 +403,15 @@ to M6 (across) and M7 (upright), moved out of the bands, and joined to their
 old ends by stacks of guides. After the ECO, the clock trunk stage routes
 these nets again with every other net held as fixed wiring and M2 to M5
 blocked outside small windows round their pins, with the windows of two pins
-of one net cut apart. A detailed route of the whole block then repairs the
-spacing that the held wiring hid from the router. In run R13 the 184 nets
-above the final level have 5,058 um on M6 and M7 and 4.8 um on M2 to M5
-outside pin access, against 143.3 um in run R11, which had no trunk stage.
+of one net, and of a clock gate's CLK and GCLK pins, cut apart. Nets whose
+lower-layer wiring still leaves 1 um of their own pins are then routed again
+in groups whose spans keep clear of each other's windows, one group per
+session, until none is left. A detailed route of the whole block then
+repairs the spacing that the held wiring hid from the router. In run R17
+the 184 nets above the final level have 5,089 um on M6 and M7 and none on
+M2 to M5 outside pin access, against 4.8 um in runs R13 and R14, whose trunk
+stage had neither the clock gate cut nor the groups, and 143.3 um in run
+R11, which had no trunk stage.
 
 The skew and insertion delay of run R13 (extracted parasitics at each corner,
 final database) are given below. Skew and

@@ -31,6 +31,9 @@ at the last stage reached.
    R12   R10 databases         Trunk experiments   +10.0     0          +3.3    --        0     --
    R13   6396edb, resumed      Sign-off            +10.0     0          +3.3    0         0     10,826
    R14   6396edb               Sign-off            +10.0     0          +3.3    0         0     10,826
+   R15   R14 databases         Trunk experiments   +10.0     0          +3.3    --        0     --
+   R16   2f0800d, release 1.0  Sign-off, release   +10.0     0          +3.3    0         0     10,826
+   R17   4aae001 from R14 ECO  Sign-off            +9.5      0          +3.4    0         0     10,826
    ====  ====================  ==================  ========  =========  ======  ========  ====  ===========
 
 A dash means that the run did not reach the stage that gives the figure.
@@ -48,5 +51,11 @@ on R10's ECO database, flow extraction). R13 is the whole sequence from a
 clean checkout with the trunk stage; it was stopped once in the trunk stage
 by a command aimed at another process and went on from its ECO database
 with the checkout unchanged. R14 is the same sequence from a second fresh
-clone of that commit without a stop, and gave the same figures.
+clone of that commit without a stop, and gave the same figures. R15 tries
+changes of the clock trunk stage on R14's ECO database (its row gives the
+stage with the clock gate cut, flow extraction). R16 is the release run of
+release 1.0: ``make signoff`` from a fresh clone, then ``signoff run
+--release``, whose verdict failed on the two rule report faults. R17 takes
+R14's ECO database through the trunk stage of 4aae001, the final stage and
+a sign-off pass; it is no run from a clean checkout.
 R01 is timed on the netlist alone, without wires.

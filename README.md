@@ -7,44 +7,65 @@ macros, tracks the packet state and in-band flow control of every channel,
 and delivers the payload on a 512-bit segmented valid/ready bus. It is one
 flat ASAP7 block at 1.05 GHz (952 ps at SS, 0.63 V, 100 C).
 
-![Routed layout of run R13](doc/images/route.png)
+![Routed layout of release 1.0 (run R16)](doc/images/route.png)
 
 ## Status
 
-Run R14, one uninterrupted `make signoff` from a fresh clone of commit
-6396edb, meets every `signoff` check at its targets: setup and hold at every
-corner in both modes, clock-pin slew and port-register skew, slew and
-capacitance, routing, DRC, LVS, IR drop, the outline goal and the function
-checks. Its `signoff` verdict is **SIGNOFF PASS** (28 checks passed; lock,
-frozen, antenna, rebuilt, levels and record not applicable). The project's
-own checks pass except the rule report, which still finds 4.774 um of the
-upper clock tree off M6 and M7 against none (open, in `signoff/pending`).
-**The block is therefore not accepted under the manufacturability rules.**
-The commits after 6396edb change only records, documents and open items.
-Run R13, the same sequence from an earlier clone of that commit that was
-stopped once in its clock trunk stage and went on from its ECO database,
-gave the same figures to the last digit; the table, pictures and pin tables
-below were taken from R13 and hold for R14 (`runs/r14_uninterrupted_signoff.rst`,
-`runs/r13_signoff_trunk_stage.rst`, `runs/signoff.csv`).
+**Release 1.0 is commit 2f0800d**, built in run R16: one uninterrupted
+`make signoff THREADS=8` from a fresh clone with an empty `build/`, then
+`signoff run signoff/ilkrx.toml --release`. `make signoff` gave
+**SIGNOFF PASS** (29 checks passed, the locked limits compared; frozen,
+antenna, rebuilt, levels and record not applicable), and every own check
+passed except the rule report, which found 4.774 um of the upper clock tree
+off M6 and M7 against none. The `--release` run gave **SIGNOFF FAIL**: 29
+checks passed, but its faults check judged 9 of the 11 planted faults of the
+own checks and could not judge the two of the rule report, since that check
+already fails on the clean build.
+**Release 1.0 is therefore not accepted under the manufacturability
+rules**: its clock trunk length off M6/M7 is 4.774 um, with its cause in run
+record R15 (gated nets that reach the root buffer of their gated tree
+through the pin windows of other nets, and short M5 drops inside other
+nets' windows).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 952 ps | setup WNS +10.0 ps at SS; hold WNS +3.3 ps at FF; both modes | R13, `signoff` slack |
-| Latency, first word in to output | at most 14 cycles | 10 cycles | R13, `signoff` bench, `workload` |
-| Throughput | at least 1.0 beat per cycle | 1.0 beat per cycle, 7.63 payload words per cycle; backlog drain 7.99 words per cycle | R13, `workload`, `hold` |
-| Cells (planned about 50,000) | ceiling 100,000 | 55,658 at synthesis (`NUM_CHANNELS` = 48) | R13, `signoff` size |
-| Starting utilization | 48% | 48.00% at floorplan, 51.06% final | R13, `checks/utilization.py` |
-| SLVT share | at most 25% | 3.37% of standard cells | R13, `checks/slvt_share.py` |
-| Outline | 4:1 strip, die at most 22,600 um2 | 290.088 x 72.360 um core, 294.408 x 76.680 um die (22,575 um2) | R13, `signoff` goals |
-| Clock skew / insertion delay | 80 ps / 350 ps | skew 74.1 ps at SS, 53.9 ps at TT, 49.2 ps at FF; insertion 310.5 ps at SS | R13, `checks/clock_tree.py` |
-| Port registers against the mean clock arrival | 47.6 ps | 26.2 ps | R13, `signoff` clocks |
-| Clock-pin slew at TT | 60 ps | 54.3 ps | R13, `signoff` clocks |
-| Static IR drop | 3% per rail | 1.49% VDD, 1.70% VSS | R13, `signoff` ir |
-| Power | -- | 109.8 mW at TT on the workload run | R13, `signoff` power |
-| Routing and DRC | clean | 0 router violations, no opens or shorts, no marker in the judged rules | R13, `signoff` routing, drc |
-| Scan shift through every chain | pass | 16 of 16 chains, final netlist | R13, `checks/scan_shift` |
-| Hand-off views | pins, edges, layers, bands, clocks | LEF and Liberty at SS, TT and FF pass | R13, `checks/handoff_views.py` |
-| Manufacturability rule report | clean | padding and reserved bands clean; **4.774 um** of clock net above the final level off M6 and M7 | R13, `checks/rule_report.py` |
+Commit 4aae001 changes only the clock trunk stage (the windows of a clock
+gate's CLK and GCLK pins cut apart; nets still off their pin access routed
+again in groups, one group per session). Run R17 took R14's ECO database
+(the same flow up to the ECO) through that stage, the final stage and a
+whole sign-off pass with `make signoff-pass ECO=1`: SIGNOFF PASS with 29
+checks and every own check passing, the rule report included (0.000 um off
+M6/M7). R17 is no run from a clean checkout, so no release is built from
+4aae001 yet; the next release run (`make signoff` from a fresh clone of this
+commit or a later one, then `signoff run --release`) is the open step. The
+commits after 4aae001 change only records, documents and the list of open
+items, `signoff/pending`, which holds no row from then on (at 2f0800d it
+listed the rule report).
+
+| Target | Limit | Release 1.0 (R16, 2f0800d) | R17 (4aae001) | Source |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 952 ps | setup WNS +10.0 ps at SS; hold WNS +3.3 ps at FF; both modes | +9.5 ps; +3.4 ps | `signoff` slack |
+| Latency, first word in to output | at most 14 cycles | 10 cycles | 10 cycles | `signoff` bench, `workload` |
+| Throughput | at least 1.0 beat per cycle | 1.0 beat per cycle, 7.63 payload words per cycle; backlog drain 7.99 words per cycle | same | `workload`, `hold` |
+| Cells (planned about 50,000) | ceiling 100,000 | 55,658 at synthesis (`NUM_CHANNELS` = 48) | same | `signoff` size |
+| Starting utilization | 48% | 48.00% at floorplan, 51.06% final | same | `checks/utilization.py` |
+| SLVT share | at most 25% | 3.37% of standard cells | 3.37% | `checks/slvt_share.py` |
+| Outline | 4:1 strip, die at most 22,600 um2 | 290.088 x 72.360 um core, 294.408 x 76.680 um die (22,575 um2) | same | `signoff` goals |
+| Clock skew / insertion delay, `clk` | 80 ps / 350 ps | skew 74.1 ps at SS, 53.9 at TT, 49.2 at FF; insertion 310.5 ps at SS | skew 74.0, 54.2, 49.4 ps; insertion 310.5 ps | `checks/clock_tree.py` |
+| Clock skew / insertion delay, `pclk` | 80 ps / 350 ps | skew 2.1 ps at SS; insertion 66.7 ps at SS | same | `checks/clock_tree.py` |
+| Port registers against the mean clock arrival | 47.6 ps | 26.2 ps | 26.1 ps | `signoff` clocks |
+| Clock-pin slew at TT | 60 ps | 54.3 ps | 54.3 ps | `signoff` clocks |
+| Static IR drop | 3% per rail | 1.49% VDD, 1.70% VSS | same | `signoff` ir |
+| Power | -- | 109.8 mW at TT on the workload run | 109.8 mW | `signoff` power |
+| Routing and DRC | clean | 0 router violations, no opens or shorts, no marker in the judged rules | same | `signoff` routing, drc |
+| Scan shift through every chain | pass | 16 of 16 chains, final netlist | same | `checks/scan_shift` |
+| Hand-off views | pins, edges, layers, bands, clocks | LEF and Liberty at SS, TT and FF pass | same | `checks/handoff_views.py` |
+| Manufacturability rule report | clean | padding and reserved bands clean; **4.774 um** of clock net above the final level off M6 and M7 | **clean**: 0.000 um off M6/M7, padding and bands clean | `checks/rule_report.py` |
+
+Run R16's figures equal those of runs R13 and R14 (the flow scripts of
+6396edb, which 2f0800d keeps; the commits between them change only own
+checks, records and documents) to the last digit, and its `runs/signoff.csv` is the same file. The pictures
+and the pin and macro tables below come from R16
+(`runs/r16_release_1_0.rst`, `runs/r17_trunk_alone_signoff.rst`,
+`runs/r15_trunk_cell_cuts_and_alone.rst`).
 
 Closed: specification and interface datasheet, Murphi models, Python
 reference model, the whole RTL at full size (frozen), the testbench (twelve
@@ -57,26 +78,19 @@ final-level nets, global and detailed routing with no overflow and no
 router violations, the scripted ECO stage, the clock trunk stage with its
 repair route, fill, GDS and the hand-off views (GDS, netlist, LEF, Liberty
 and SPEF at SS, TT and FF, SDC of both modes, scan chain order and the rule
-report), the hand-off view check, and planted faults for every own check.
+report), the hand-off view check, planted faults for every own check, and
+release 1.0 with the verdict above.
 
 Open:
 
-- The rule report's clock trunk length off M6 and M7: 4.774 um on six of
-  the 184 nets above the final level, against none. The clock trunk stage
-  after the ECO routes those nets again with every other net held and M2 to
-  M5 blocked outside windows round their pins, cut apart between pins of one
-  net, and a repair route of the whole block follows. It took the figure
-  from 143.3 um (R11) to 4.774 um. What is left is three clock gates whose
-  own `CLK` window lies between `GCLK` and the root buffer of the gated tree
-  and lends the router a way on M3 to M5 (4.1 um), and short M5 pieces under
-  M7 bands (0.6 um). Run R12 records the causes and the attempts; cutting
-  apart the windows of pins of different nets as well
-  (`runs/experiments/trunk_windows_across_nets.patch`) did not converge in
-  its first pass and was stopped.
-- Release 1.0: the `--release` run from a clean checkout has not been made,
-  so the planted faults that need the routed build (`release = true`) have
-  run only by hand and in a copy of the configuration; the rule report's
-  own fault cannot be shown while the check fails on the clean build.
+- A release run of 4aae001 or later. Until it is made, the only release
+  is 1.0, which is not accepted on the rule report (4.774 um) and whose
+  release verdict is SIGNOFF FAIL on the two rule report faults; the rule
+  report passes at 4aae001 only in run R17, from R14's ECO database.
+- Known weaknesses: the four-state reset check on the RTL once missed an
+  unknown `fc_link_xoff` planted in the RTL (the unknown was caught on
+  other outputs; the cause was not analysed), and the Makefile remakes a
+  stage by file dates, not by content.
 
 The clock tree is the tree builder's from each clock pin, with the
 project's own macro clock buffers, clock-gate feed and delay buffers and
@@ -86,7 +100,7 @@ freeze, in form only, so that the four-state reset check can compile it.
 ## Pins and macros
 
 The pins follow the specification's pin plan (section 6.4). Their order
-along each edge in run R13 is listed below (generated by
+along each edge in run R16 (release 1.0) is listed below (generated by
 `runs/analysis/handoff_tables.tcl`); x counts from the west end of the die
 and y from its south end.
 
@@ -137,8 +151,8 @@ and y from its south end.
 | east | `scan_in[15:0]` | `scan_*` | M4 | 16 | 13.788 | 38.316 |
 | east | `scan_out[15:0]` | `scan_*` | M4 | 16 | 39.660 | 68.844 |
 
-The nine macros stand in one row. Their lower-left corners in run R13 are
-listed below.
+The nine macros stand in one row. Their lower-left corners in run R16
+(release 1.0) are listed below.
 
 | Instance | Master | x (um) | y (um) | Orientation |
 |---|---|---:|---:|---|

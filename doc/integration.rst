@@ -321,7 +321,8 @@ whose lower-layer wiring still leaves 1 um of their own pins are routed
 again in groups, one group per session. Run R17 took the ECO database of
 run R14 (the same flow up to the ECO as release 1.0) through that stage, the
 final stage and a sign-off pass: SIGNOFF PASS, every own check passing, and
-the rule report clean (0.000 um of upper clock tree off M6 and M7). Against
+the rule report clean (0.000 um of upper clock tree off M6 and M7); the
+release check on its build passed too. Against
 release 1.0, setup at SS was +9.5 ps, hold at FF +3.4 ps, port-register
 skew 26.1 ps, the skew of ``clk`` 74.0, 54.2 and 49.4 ps and its insertion
 310.5, 231.1 and 192.2 ps at SS, TT and FF; outline, pins, macros, bands and

@@ -86,10 +86,28 @@ Against R14, setup at SS lost 0.5 ps (+10.0 to +9.5 ps), hold at FF gained
 0.1 ps, the clock tree moved by at most 0.3 ps, and the wire length grew by
 18 um. The lock check passed (R17's clone sits beside the locked limits).
 
-3 Open
+3 Release check on R17's build
+------------------------------
+
+After the sign-off pass, ``signoff run signoff/ilkrx.toml --release -j 8
+--out build/signoff_release`` ran in the same clone on R17's build (the
+clone's ``runs/signoff.csv`` rewritten by the pass's ``--record``):
+
+.. code-block:: text
+
+   PASS  faults       11 of 11 items passed, 285 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ilkrx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+With the rule report passing on the clean build, its two planted faults
+(a pin and a fill square in a band) were judged and failed it as intended,
+and so did the other nine.
+
+4 Open
 ------
 
-R17 shows the block meeting every target and rule at commit 4aae001, but
-from R14's ECO database rather than from a clean checkout. The release run
-of 4aae001 or a later commit (``make signoff`` from a fresh clone, then
-``signoff run --release``) has not been made.
+R17 shows the block meeting every target and rule at commit 4aae001, and
+the release check passing on its build, but from R14's ECO database rather
+than from a clean checkout. The release run of 4aae001 or a later commit
+(``make signoff`` from a fresh clone, then ``signoff run --release``) has
+not been made.

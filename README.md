@@ -33,8 +33,9 @@ again in groups, one group per session). Run R17 took R14's ECO database
 (the same flow up to the ECO) through that stage, the final stage and a
 whole sign-off pass with `make signoff-pass ECO=1`: SIGNOFF PASS with 29
 checks and every own check passing, the rule report included (0.000 um off
-M6/M7). R17 is no run from a clean checkout, so no release is built from
-4aae001 yet; the next release run (`make signoff` from a fresh clone of this
+M6/M7). `signoff run --release` on R17's build then gave SIGNOFF PASS with
+30 checks, all 11 planted faults judged. R17 is no run from a clean
+checkout, so no release is built from 4aae001 yet; the next release run (`make signoff` from a fresh clone of this
 commit or a later one, then `signoff run --release`) is the open step. The
 commits after 4aae001 change only records, documents and the list of open
 items, `signoff/pending`, which holds no row from then on (at 2f0800d it

@@ -94,6 +94,12 @@ command = "make --no-print-directory check-reset"
 says    = "reset_xcheck rtl: FAIL"
 
 [[fault]]
+name    = "reset_link_xoff"
+patch   = "tests/faults/reset_link_xoff.patch"
+command = "make --no-print-directory check-reset"
+says    = "reset_xcheck rtl: fc_link_xoff in reset FAIL"
+
+[[fault]]
 name    = "floorplan_pin_side"
 build   = "openroad -no_init -no_splash -exit tests/faults/floorplan_pin_side.tcl"
 command = "make --no-print-directory check-floorplan -o build/flow/gplace.odb"

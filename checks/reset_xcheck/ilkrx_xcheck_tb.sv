@@ -11,6 +11,7 @@ module ilkrx_xcheck_tb;
   localparam int  ID_VALUE  = 32'h494C4B52;
   localparam int  APB_LIMIT = 64;
   localparam int  CHECKED   = 9;
+  localparam int  SETTLE    = 4;
 
   // ==========================================================================
   // Device
@@ -82,6 +83,70 @@ module ilkrx_xcheck_tb;
 
   always #(CLK_HALF) clk = ~clk;
   always #(PCLK_HALF) pclk = ~pclk;
+
+  // ==========================================================================
+  // Reset-value monitor
+  // ==========================================================================
+
+  // Outputs are compared with their reset values while each reset pin is
+  // low, once SETTLE edges of its clock have passed (two or three cycles of
+  // the synchronizer and one of the flop). A register left out of the reset
+  // is loaded from reset registers early in the reset, so it is no longer
+  // unknown after it.
+  int          clk_reset_edges = 0;
+  int          pclk_reset_edges = 0;
+  int          held_samples [CHECKED];
+  int          held_wrong [CHECKED];
+  realtime     held_first [CHECKED];
+  string       held_seen [CHECKED];
+  string       held_value [CHECKED] = '{"0", "0", "0", "0", "0", "all 1", "1", "0", "0"};
+
+  function automatic void sample_held(input int index, input logic wrong, input string seen);
+    held_samples[index]++;
+    if (wrong) begin
+      if (held_wrong[index] == 0) begin
+        held_first[index] = $realtime;
+        held_seen[index] = seen;
+      end
+      held_wrong[index]++;
+    end
+  endfunction
+
+  initial begin
+    for (int index = 0; index < CHECKED; index++) begin
+      held_samples[index] = 0;
+      held_wrong[index] = 0;
+      held_first[index] = 0.0;
+      held_seen[index] = "";
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_reset_edges = (rst_n === 1'b0) ? clk_reset_edges + 1 : 0;
+  end
+
+  always @(posedge pclk) begin
+    pclk_reset_edges = (presetn === 1'b0) ? pclk_reset_edges + 1 : 0;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b0 && clk_reset_edges >= SETTLE) begin
+      sample_held(0, seg_valid !== 1'b0, $sformatf("%h", seg_valid));
+      sample_held(1, seg_enable !== '0, $sformatf("%h", seg_enable));
+      sample_held(2, seg_sop !== '0, $sformatf("%h", seg_sop));
+      sample_held(3, seg_eop !== '0, $sformatf("%h", seg_eop));
+      sample_held(4, seg_error !== '0, $sformatf("%h", seg_error));
+      sample_held(5, fc_chan_xoff !== '1, $sformatf("%h", fc_chan_xoff));
+      sample_held(6, fc_link_xoff !== 1'b1, $sformatf("%h", fc_link_xoff));
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (presetn === 1'b0 && pclk_reset_edges >= SETTLE) begin
+      sample_held(7, apb_pready !== 1'b0, $sformatf("%h", apb_pready));
+      sample_held(8, apb_pslverr !== 1'b0, $sformatf("%h", apb_pslverr));
+    end
+  end
 
   // ==========================================================================
   // Unknown-value monitor
@@ -329,7 +394,18 @@ module ilkrx_xcheck_tb;
                  names[index], unknown[index], samples[index]);
       end
     end
-    if (samples[0] == 0 || samples[7] == 0) begin
+    for (int index = 0; index < CHECKED; index++) begin
+      if (held_wrong[index] != 0) begin
+        failures++;
+        $display("XCHECK %-24s not %-12s %6d of %6d samples, first %s at %0.3f ns  limit 0  FAIL",
+                 {names[index], " in reset"}, held_value[index], held_wrong[index], held_samples[index],
+                 held_seen[index], held_first[index]);
+      end else begin
+        $display("XCHECK %-24s not %-12s %6d of %6d samples  limit 0  pass",
+                 {names[index], " in reset"}, held_value[index], held_wrong[index], held_samples[index]);
+      end
+    end
+    if (samples[0] == 0 || samples[7] == 0 || held_samples[0] == 0 || held_samples[7] == 0) begin
       failures++;
       $display("XCHECK no samples were taken");
     end

@@ -17,8 +17,9 @@ MACRO_MODEL = ROOT / "rtl/model/fakeregfile_128x64.sv"
 GATE_MODEL = ROOT / "rtl/model/ICGx1_ASAP7_75t_R.sv"
 CELL_MODELS = Path("/opt/orfs/flow/platforms/asap7/verilog/stdcell")
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
-CHECKED = ("seg_valid", "seg_enable", "seg_sop", "seg_eop", "seg_error",
-           "fc_chan_xoff", "fc_link_xoff", "apb_pready", "apb_pslverr",
+OUTPUTS = ("seg_valid", "seg_enable", "seg_sop", "seg_eop", "seg_error",
+           "fc_chan_xoff", "fc_link_xoff", "apb_pready", "apb_pslverr")
+CHECKED = (*OUTPUTS, *(f"{name} in reset" for name in OUTPUTS),
            "output beats", "APB write", "ID read", "channels")
 SECONDS = 900
 
@@ -174,9 +175,13 @@ def main(argv=None):
     for line in lines:
         if line not in ("XCHECK PASS", "XCHECK FAIL"):
             print("  " + line.removeprefix("XCHECK "))
-    unread = [name for name in CHECKED if not any(line.startswith(f"XCHECK {name} ") for line in lines)]
+    results = {name: [line for line in lines if re.match(rf"XCHECK {re.escape(name)}\s\s", line)] for name in CHECKED}
+    unread = [name for name in CHECKED if not results[name]]
     if unread:
         print(f"reset_xcheck {view}: no result for {', '.join(unread)}")
+    for name in CHECKED:
+        if any(line.endswith("FAIL") for line in results[name]):
+            print(f"reset_xcheck {view}: {name} FAIL")
     passed = result.returncode == 0 and not unread and lines[-1:] == ["XCHECK PASS"]
     print(f"reset_xcheck {view}: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1

@@ -88,10 +88,15 @@ Open:
   is 1.0, which is not accepted on the rule report (4.774 um) and whose
   release verdict is SIGNOFF FAIL on the two rule report faults; the rule
   report passes at 4aae001 only in run R17, from R14's ECO database.
-- Known weaknesses: the four-state reset check on the RTL once missed an
-  unknown `fc_link_xoff` planted in the RTL (the unknown was caught on
-  other outputs; the cause was not analysed), and the Makefile remakes a
-  stage by file dates, not by content.
+- Known weaknesses: the Makefile remakes a stage by file dates, not by
+  content. The four-state reset check looks for unknowns only after reset,
+  and a flop left out of the reset is loaded from reset flops within a few
+  cycles of it, so it is no longer unknown by then. This is why it once
+  missed an `fc_link_xoff` planted in the RTL. The check now also compares
+  every control output with its reset value while each reset pin is low,
+  and the planted fault `reset_link_xoff` fails that item. A forgotten
+  flop whose wrong value does not reach a control output during reset is
+  still not seen.
 
 The clock tree is the tree builder's from each clock pin, with the
 project's own macro clock buffers, clock-gate feed and delay buffers and

@@ -13,7 +13,22 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/ilkrx/setup.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan gplace place scan cts groute route eco trunk final handoff signoff signoff-pass pictures \
-        flow check-floorplan test model bench early ci
+        flow check-floorplan test model bench early ci FORCE
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+
+# A stage's target depends on a stamp of the content of its inputs, which
+# stamp.py rewrites only when a hash or a value changes. Dates alone, as in
+# a fresh checkout beside a finished build, then remake nothing.
+STAMP := python3 flow/lib/stamp.py
+
+# stamp_rule NAME, INPUTS, VALUES
+define stamp_rule
+build/stamps/$(1): FORCE | $(2)
+	@$$(STAMP) $$@ $(3) -- $(2)
+endef
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -21,7 +36,8 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/ilkrx/setup.tcl
 
 synth: build/synth/ilkrx.v
 
-build/synth/ilkrx.v: $(RTL) flow/synth.tcl
+$(eval $(call stamp_rule,synth,$(RTL) flow/synth.tcl))
+build/synth/ilkrx.v: build/stamps/synth
 	@mkdir -p build/synth
 	SYNTH_FILES="$(RTL)" $(YOSYS) -l build/synth/synth.log -c flow/synth.tcl
 
@@ -41,20 +57,23 @@ endef
 
 floorplan: build/flow/floorplan.odb
 
-build/flow/floorplan.odb: build/synth/ilkrx.v flow/rules.py $(FLOW_LIB) \
-                          flow/ilkrx/floorplan.tcl flow/ilkrx/scan_swap.tcl flow/ilkrx/pdn.tcl
+$(eval $(call stamp_rule,floorplan,build/synth/ilkrx.v flow/rules.py $(FLOW_LIB) \
+  flow/ilkrx/floorplan.tcl flow/ilkrx/scan_swap.tcl flow/ilkrx/pdn.tcl))
+build/flow/floorplan.odb: build/stamps/floorplan
 	$(call run_stage,flow/ilkrx/floorplan.tcl,floorplan)
 
 gplace: build/flow/gplace.odb
 
-build/flow/gplace.odb: build/flow/floorplan.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
-                       flow/ilkrx/gplace.tcl
+$(eval $(call stamp_rule,gplace,build/flow/floorplan.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
+  flow/ilkrx/gplace.tcl))
+build/flow/gplace.odb: build/stamps/gplace
 	$(call run_stage,flow/ilkrx/gplace.tcl,gplace)
 
 place: build/flow/place.odb
 
-build/flow/place.odb: build/flow/gplace.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
-                      flow/ilkrx/place.tcl
+$(eval $(call stamp_rule,place,build/flow/gplace.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
+  flow/ilkrx/place.tcl))
+build/flow/place.odb: build/stamps/place
 	$(call run_stage,flow/ilkrx/place.tcl,place)
 
 # ----------------------------------------------------------------------------
@@ -72,34 +91,45 @@ FINAL_INPUT := $(if $(filter 1,$(ECO)),trunk,route)
 
 scan: build/flow/scan.odb
 
-build/flow/scan.odb: build/flow/place.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
-                     flow/ilkrx/scan_stitch.tcl
+$(eval $(call stamp_rule,scan,build/flow/place.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
+  flow/ilkrx/scan_stitch.tcl))
+build/flow/scan.odb: build/stamps/scan
 	$(call run_stage,flow/ilkrx/scan_stitch.tcl,scan)
 
 cts: build/flow/cts.odb
 
 build/flow/cts.odb: export FLOW_INPUT := $(CTS_INPUT)
-build/flow/cts.odb: build/flow/$(CTS_INPUT).odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
-                    flow/ilkrx/cts.tcl
+$(eval $(call stamp_rule,cts,build/flow/$(CTS_INPUT).odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
+  flow/ilkrx/cts.tcl,FLOW_INPUT=$(CTS_INPUT)))
+build/flow/cts.odb: build/stamps/cts
 	$(call run_stage,flow/ilkrx/cts.tcl,cts)
 
 groute: build/flow/groute.odb
 
 build/flow/groute.odb: export ROUTE_STEP := global
-build/flow/groute.odb: build/flow/cts.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
-                       flow/ilkrx/route.tcl
+$(eval $(call stamp_rule,groute,build/flow/cts.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
+  flow/ilkrx/route.tcl))
+build/flow/groute.odb: build/stamps/groute
 	$(call run_stage,flow/ilkrx/route.tcl,groute)
 
 route: build/flow/route.odb
 
 build/flow/route.odb: export ROUTE_STEP := detail
-build/flow/route.odb: build/flow/groute.odb $(FLOW_LIB) flow/ilkrx/route.tcl
+$(eval $(call stamp_rule,route,build/flow/groute.odb $(FLOW_LIB) flow/ilkrx/route.tcl))
+build/flow/route.odb: build/stamps/route
 	$(call run_stage,flow/ilkrx/route.tcl,route)
 
 eco: build/flow/eco.odb
 
-build/flow/eco.odb: build/flow/route.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
-                    flow/ilkrx/eco.tcl
+# The ECO reads the parasitics of the sign-off pass on the routed block,
+# kept in build/signoff_pre_eco.
+PRE_ECO_SPEF := build/signoff_pre_eco/parasitics/SS.spef build/signoff_pre_eco/parasitics/FF.spef
+
+$(PRE_ECO_SPEF): build/passes/pre_eco.status ;
+
+$(eval $(call stamp_rule,eco,build/flow/route.odb $(PRE_ECO_SPEF) flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
+  flow/ilkrx/eco.tcl))
+build/flow/eco.odb: build/stamps/eco
 	$(call run_stage,flow/ilkrx/eco.tcl,eco)
 
 # The upper clock tree is routed again once the ECO has routed every net,
@@ -107,8 +137,9 @@ build/flow/eco.odb: build/flow/route.odb flow/constraints/ilkrx_func.sdc $(FLOW_
 trunk: build/flow/trunk.odb
 
 build/flow/trunk_pass.odb: export TRUNK_STEP := pass
-build/flow/trunk_pass.odb: build/flow/eco.odb $(FLOW_LIB) flow/ilkrx/trunk.tcl \
-                           flow/ilkrx/clock_trunk_route.tcl
+$(eval $(call stamp_rule,trunk_pass,build/flow/eco.odb $(FLOW_LIB) flow/ilkrx/trunk.tcl \
+  flow/ilkrx/clock_trunk_route.tcl))
+build/flow/trunk_pass.odb: build/stamps/trunk_pass
 	$(call run_stage,flow/ilkrx/trunk.tcl,trunk_pass)
 
 # Nets still off their pin access go in sessions of one group each, until
@@ -116,8 +147,9 @@ build/flow/trunk_pass.odb: build/flow/eco.odb $(FLOW_LIB) flow/ilkrx/trunk.tcl \
 TRUNK_ALONE_SESSIONS := 1 2 3 4 5 6 7 8 9 10 11 12
 
 build/flow/trunk_alone.odb: export TRUNK_STEP := alone
-build/flow/trunk_alone.odb: build/flow/trunk_pass.odb $(FLOW_LIB) flow/ilkrx/trunk.tcl \
-                            flow/ilkrx/clock_trunk_route.tcl
+$(eval $(call stamp_rule,trunk_alone,build/flow/trunk_pass.odb $(FLOW_LIB) flow/ilkrx/trunk.tcl \
+  flow/ilkrx/clock_trunk_route.tcl))
+build/flow/trunk_alone.odb: build/stamps/trunk_alone
 	cp build/flow/trunk_pass.odb $@.tmp
 	mv $@.tmp $@
 	rm -f build/flow/trunk_alone.time
@@ -133,8 +165,9 @@ build/flow/trunk_alone.odb: build/flow/trunk_pass.odb $(FLOW_LIB) flow/ilkrx/tru
 	touch $@
 
 build/flow/trunk.odb: export TRUNK_STEP := repair
-build/flow/trunk.odb: build/flow/trunk_alone.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
-                      flow/ilkrx/trunk.tcl
+$(eval $(call stamp_rule,trunk,build/flow/trunk_alone.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
+  flow/ilkrx/trunk.tcl))
+build/flow/trunk.odb: build/stamps/trunk
 	$(call run_stage,flow/ilkrx/trunk.tcl,trunk)
 
 # ----------------------------------------------------------------------------
@@ -148,9 +181,10 @@ HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),build/handoff/ilkrx_$(cor
 final: build/flow/final.odb
 
 build/flow/final.odb: export FLOW_INPUT := $(FINAL_INPUT)
-build/flow/final.odb: build/flow/$(FINAL_INPUT).odb flow/constraints/ilkrx_func.sdc \
-                      flow/constraints/ilkrx_shift.sdc $(FLOW_LIB) flow/ilkrx/final.tcl \
-                      flow/ilkrx/mode_sdc.tcl flow/lib/stream.py
+$(eval $(call stamp_rule,final,build/flow/$(FINAL_INPUT).odb flow/constraints/ilkrx_func.sdc \
+  flow/constraints/ilkrx_shift.sdc $(FLOW_LIB) flow/ilkrx/final.tcl flow/ilkrx/mode_sdc.tcl \
+  flow/lib/stream.py,FLOW_INPUT=$(FINAL_INPUT)))
+build/flow/final.odb: build/stamps/final
 	$(call run_stage,flow/ilkrx/final.tcl,final)
 
 handoff: $(HANDOFF_VIEWS)
@@ -158,8 +192,9 @@ handoff: $(HANDOFF_VIEWS)
 # One session for each corner, since a timing model written with several
 # corners loaded takes the slow clock-to-output at every corner.
 build/handoff/ilkrx_%.lib: export HANDOFF_CORNER = $*
-build/handoff/ilkrx_%.lib: build/flow/final.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
-                           flow/ilkrx/handoff.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stamp_rule,handoff_$(corner),build/flow/final.odb \
+  flow/constraints/ilkrx_func.sdc $(FLOW_LIB) flow/ilkrx/handoff.tcl)))
+build/handoff/ilkrx_%.lib: build/stamps/handoff_%
 	$(call run_stage,flow/ilkrx/handoff.tcl,handoff_$*)
 
 build/handoff/ilkrx.gds build/handoff/ilkrx.v: build/handoff/ilkrx.%: build/flow/final.odb
@@ -198,16 +233,37 @@ signoff-pass: final handoff
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
+# Everything a pass reads besides the databases
+PASS_SOURCES := $(shell find rtl tb flow checks signoff tests -type f ! -path '*/__pycache__/*' ! -path '*/.pytest_cache/*' ! -name '*.pyc' | LC_ALL=C sort) \
+                design.json Makefile
+
+# The pass on the routed block gives the ECO its parasitics. Its folder and
+# record are kept in build/signoff_pre_eco, and its result is recorded
+# without stopping the build, since the ECO is what closes the block.
+$(eval $(call stamp_rule,pass_pre_eco,build/flow/route.odb $(PASS_SOURCES)))
+build/passes/pre_eco.status: build/stamps/pass_pre_eco
+	@mkdir -p build/passes
+	status=0; $(MAKE) --no-print-directory signoff-pass ECO=0 || status=$$?; \
+	rm -rf build/signoff_pre_eco; \
+	cp -r build/signoff/ilkrx build/signoff_pre_eco; \
+	cp runs/signoff.csv build/signoff_pre_eco/signoff.csv; \
+	echo "exit $$status" > $@
+
+# A failed pass leaves no status file, so that the next make runs it again.
+$(eval $(call stamp_rule,pass_eco,build/flow/trunk.odb $(PASS_SOURCES)))
+build/passes/eco.status: build/stamps/pass_eco
+	@mkdir -p build/passes
+	status=0; $(MAKE) --no-print-directory signoff-pass ECO=1 || status=$$?; \
+	echo "exit $$status" > $@; \
+	exit $$status
+
 # From a clean checkout: the full build and a sign-off pass, then the ECO
 # stage on the routed database with the parasitics of that pass, and the
-# final views and sign-off again. The first pass's sign-off
-# folder and record are kept in build/signoff_pre_eco.
-signoff:
-	-$(MAKE) --no-print-directory signoff-pass
-	rm -rf build/signoff_pre_eco
-	cp -r build/signoff/ilkrx build/signoff_pre_eco
-	cp runs/signoff.csv build/signoff_pre_eco/signoff.csv
-	$(MAKE) --no-print-directory signoff-pass ECO=1
+# final views and sign-off again. A stage or pass whose input stamp has not
+# changed is not run again.
+signoff: build/passes/eco.status
+	@echo "pre-ECO sign-off pass: $$(cat build/passes/pre_eco.status)"
+	@echo "sign-off pass: $$(cat build/passes/eco.status)"
 
 # ----------------------------------------------------------------------------
 # Models and testbench

@@ -199,7 +199,7 @@ set physical_masters   {*/TAPCELL* */FILLER* */DECAP*}
 # ECO
 # ----------------------------------------------------------------------------
 
-set eco_signoff_spef   build/signoff/ilkrx/parasitics
+set eco_signoff_spef   build/signoff_pre_eco/parasitics
 
 # The routed block has few failing endpoints, so the ECO repairs them all,
 # and slew and capacitance first

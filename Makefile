@@ -233,9 +233,13 @@ signoff-pass: final handoff
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
-# Everything a pass reads besides the databases
-PASS_SOURCES := $(shell find rtl tb flow checks signoff tests -type f ! -path '*/__pycache__/*' ! -path '*/.pytest_cache/*' ! -name '*.pyc' | LC_ALL=C sort) \
-                design.json Makefile
+# Everything a pass reads besides the databases. Scripts of the stages
+# before final are left out, since a pass reads them only through the
+# database that they made.
+PASS_SOURCES := $(shell find rtl tb checks signoff tests flow/constraints -type f ! -path '*/__pycache__/*' \
+                  ! -path '*/.pytest_cache/*' ! -name '*.pyc' | LC_ALL=C sort) \
+                $(FLOW_LIB) $(wildcard flow/lib/*.py) flow/rules.py flow/check_floorplan.tcl \
+                flow/ilkrx/final.tcl flow/ilkrx/mode_sdc.tcl flow/ilkrx/handoff.tcl design.json Makefile
 
 # The pass on the routed block gives the ECO its parasitics. Its folder and
 # record are kept in build/signoff_pre_eco, and its result is recorded

@@ -11,8 +11,9 @@ only the requirements and the plan. Each finding below is a failing case that
 was worked through the plan, with its severity, the fix now in the
 specification (or the reason for none) and the testbench run or flow run that
 covers it. Findings DR-18 to DR-23 came up while the specification, the
-models and the units were written, and DR-24 and DR-25 in the flow runs R10
-and R11. Testbench runs are named by their ``+test=`` argument.
+models and the units were written, DR-24 and DR-25 in the flow runs R10
+and R11, and DR-26 and DR-27 before release 1.0.1, which settles them.
+Testbench runs are named by their ``+test=`` argument.
 
 1 Findings
 ==========
@@ -113,4 +114,15 @@ The findings are listed in the following table.
           change of the Makefile only, so no single                     clone                                                once)
           uninterrupted ``make signoff`` made the signed-off
           block
+   DR-26  The Makefile remade a stage when an input was       Minor     Every stage and both sign-off passes depend on a     Run R18, section 1
+          newer than its output. A fresh checkout beside a              stamp of their inputs' SHA-256, rewritten only when
+          finished build dates every source at checkout                 a hash or a value changes
+          time, so the whole build ran again from synthesis
+          (four hours), and R17 had to date files by hand
+   DR-27  A flop left out of the reset (``fc_link_xoff``)     Serious   The four-state reset check also compares every       Planted fault
+          passed the four-state reset check. The flop is                control output with its reset value while each       ``reset_link_xoff``,
+          loaded from reset flops within a few cycles, so it            reset pin is low, from the fourth clock edge of      run R18
+          was no longer unknown when the check began                    that reset
+          sampling after reset, and it held 0 in reset
+          where the datasheet gives 1
    =====  ==================================================  ========  ===================================================  ==========================

@@ -8,14 +8,11 @@ ilkrx integration notes
 
 ilkrx is delivered as one flat hard block for the ASAP7 chip floorplan. It
 sits between the PCS to its north and the packet buffer to its south. These
-notes describe release 1.0, commit 2f0800d, and their figures come from its
-release run R16: one uninterrupted ``make signoff`` from a fresh clone,
-which signed off with SIGNOFF PASS, then ``signoff run --release``. Release
-1.0 is not accepted under the manufacturability rules: its rule report finds
-4.774 um of upper clock tree off M6 and M7 (section 10). R16's figures equal
-those of the earlier runs R13 and R14 of the same flow. The pin and macro
-tables were written by ``runs/analysis/handoff_tables.tcl`` from R16's final
-database. Section 11 lists what commit 4aae001 changes.
+notes describe release 1.0.1, commit 76435b1, and their figures come from
+its release run R18: one uninterrupted ``make signoff`` from a fresh clone,
+then ``signoff run --release``, both with SIGNOFF PASS. The pin and macro
+tables were written by ``runs/analysis/handoff_tables.tcl`` from R18's final
+database. Section 11 lists what changed from release 1.0.
 
 1 Outline
 =========
@@ -30,9 +27,9 @@ document are measured from the lower-left corner of the die.
 
 The nine ``fakeregfile_128x64`` macros (8.36 x 33.6 um each) stand in one
 row across the strip, mirrored (MY), so that the M4 pins of each face east
-into its own gap. Their lower-left corners in run R16 are listed below.
+into its own gap. Their lower-left corners in run R18 are listed below.
 
-.. table:: Macro placement, run R16
+.. table:: Macro placement, run R18
 
    ========================  ==================  =======  ======  ===========
    Instance                  Master              x (um)   y (um)  Orientation
@@ -60,12 +57,12 @@ it for SS and FF (specification, section 4). Each macro's ``rclk`` and
 
 The pins follow the pin plan of the specification (section 6.4). Pins of the
 north and south edges are on M5 and those of the west and east edges on M4,
-and none lies in a reserved band. The order along each edge in run R16 is
+and none lies in a reserved band. The order along each edge in run R18 is
 given below. Positions are pin centres, x from the west end of the die and y
 from its south end, and each row is a run of neighbouring pins of one group
 of the pin plan.
 
-.. table:: Pin order, run R16
+.. table:: Pin order, run R18
 
    =====  ======================================  ===============================================  =====  ====  =========  =======
    Edge   Ports                                   Group                                            Layer  Pins  From (um)  To (um)
@@ -127,10 +124,10 @@ block's grid uses M1, M2, M5, M8 and M9. M8 and M9 carry all its long power
 wiring, and the chip grid joins it on M9. The static drop limit of 3% per
 rail (specification, section 8.1) covers the chip grid and the block
 together, because the drops add. The block's share is given below, from the
-sign-off of run R16 (static, with ideal supplies at the M9 pins, 2.5 mW
+sign-off of run R18 (static, with ideal supplies at the M9 pins, 2.5 mW
 assumed for each buffer macro, 0.70 V).
 
-.. table:: Static drop, run R16
+.. table:: Static drop, run R18
 
    ======  ===========  =========  ==================================
    Rail    Block drop   Limit      Left for the chip grid
@@ -171,9 +168,9 @@ to the receiver.
 Every minimum delay is 0. ``clk`` and ``pclk`` are asynchronous, and every
 path between them is bounded to one core period (952 ps) with no hold
 check. ``rst_n`` and ``presetn`` are asynchronous inputs, each bounded to 952
-ps into its own synchronizer with no hold check. In run R16 the mean
-arrival of ``clk`` at its 1,167 port registers was 260.4 ps at SS, 193.6 ps
-at TT and 156.2 ps at FF, and every port register lay within 26.2 ps of it
+ps into its own synchronizer with no hold check. In run R18 the mean
+arrival of ``clk`` at its 1,167 port registers was 260.5 ps at SS, 193.7 ps
+at TT and 156.2 ps at FF, and every port register lay within 26.1 ps of it
 at SS (limit 47.6 ps, 5% of the period). The mean arrival of ``pclk`` was
 62.7 ps at SS.
 
@@ -184,9 +181,9 @@ M6 has four horizontal bands and M7 sixteen vertical bands, kept free for
 chip wiring (specification, section 7). Each is 57 tracks (3.648 um) wide,
 and together they hold at least 20% of each layer's tracks. The positions
 follow from the core size and are written by the rule script at build time.
-Those of run R16 are given below.
+Those of run R18 are given below.
 
-.. table:: Reserved bands, run R16
+.. table:: Reserved bands, run R18
 
    =====  =====  =========================================================
    Layer  Bands  Lower or west edges (um)
@@ -199,7 +196,7 @@ Those of run R16 are given below.
 
 The block LEF leaves the bands free, so that the chip router can use them,
 and blocks the rest of every layer that holds a shape in the block. The rule
-report of run R16 found none of 28,436 shapes on M6 and M7 inside a band.
+report of run R18 found none of 28,559 shapes on M6 and M7 inside a band.
 
 7 Clock entry and insertion delay
 =================================
@@ -207,17 +204,17 @@ report of run R16 found none of 28,436 shapes on M6 and M7 inside a band.
 ``clk`` enters at the middle of the south edge (x 147.180 um, M5) and
 ``pclk`` at the south end of the west edge (y 7.308 um, M4). The tree is
 described in the specification (section 8.2). The insertion delay of
-``clk`` in run R16, on the sign-off parasitics of each corner, is given
+``clk`` in run R18, on the sign-off parasitics of each corner, is given
 below. Insertion is the latest arrival at a register or macro clock pin.
 
-.. table:: Insertion delay of ``clk``, run R16
+.. table:: Insertion delay of ``clk``, run R18
 
    ======  ===============  =================  =========
    Corner  Insertion (ps)   Mean arrival (ps)  Skew (ps)
    ======  ===============  =================  =========
-   SS      310.5            267.3              74.1
-   TT      230.8            198.1              53.9
-   FF      191.9            159.4              49.2
+   SS      310.5            267.4              74.0
+   TT      231.1            198.1              54.2
+   FF      192.2            159.4              49.4
    ======  ===============  =================  =========
 
 The limits are 350 ps of insertion and 80 ps of skew at every corner. The
@@ -227,7 +224,7 @@ of section 5 over the port registers only.
 8 Scan
 ======
 
-Every flop is a scan flop. The 6,908 flops of run R16 form 16 chains of 431
+Every flop is a scan flop. The 6,908 flops of run R18 form 16 chains of 431
 to 432 flops, stitched by location after placement, and chain k runs from
 ``scan_in[k]`` to ``scan_out[k]`` on the east edge. For a shift, ``scan_en``
 is high and the same shift clock (10 ns) is applied to ``clk`` and ``pclk``.
@@ -241,7 +238,7 @@ chain ends on the first stage of a synchronizer.
 The shift constraints give every scan and functional port a budget of
 3,000 ps against the mean arrival of its clock, with ``scan_in[0]`` timed
 against ``pclk`` and every other scan port against ``clk``. In functional
-mode ``scan_en`` is held low. Run R16 met the shift mode with +907 ps of
+mode ``scan_en`` is held low. Run R18 met the shift mode with +907 ps of
 setup at SS and +3.3 ps of hold at FF, and every one of the 16 chains
 shifted through in a simulation of the final netlist.
 
@@ -272,8 +269,9 @@ time of the APB bridge, is given in the interface datasheet (section 2.2).
                                   0. The ``clk`` domain keeps receiving and delivering.
    =====================  ======  =========================================================
 
-Run R16's four-state reset check found no control output unknown after
-reset, on the RTL and on the final netlist.
+Run R18's four-state reset check found every control output at its reset
+value while each reset pin was low, and none unknown after reset, on the
+RTL and on the final netlist.
 
 10 Hand-off views
 =================
@@ -306,26 +304,41 @@ column gives what each view was checked against.
 
 The hand-off view check (``make check-views``) compares the block LEF's pins,
 edges, layers and bands and the Liberty models' pins, supply pins and clocks
-with the netlist, and passed on R16's views. ``signoff`` extracts its own
+with the netlist, and passed on R18's views. ``signoff`` extracts its own
 parasitics and reads the constraints from the flow's files, so the hand-off
-SPEF and SDC are checked only as the own clock check reads the SPEF. R16's
-rule report fails on 4.774 um of clock net above the final level off M6 and
-M7, and passes on padding and bands.
+SPEF and SDC are checked only as the own clock check reads the SPEF. R18's
+rule report passes: no clock net above the final level runs off M6 and M7
+(3,241.460 um on M6 and 1,847.936 um on M7), no padded cell is closer than
+one site to a neighbour, and no shape lies in a band.
 
-11 After release 1.0
-====================
+11 Changes from release 1.0
+===========================
 
-Commit 4aae001 changes only the clock trunk stage: the windows of a clock
-gate's CLK and GCLK pins are cut apart, and the nets above the final level
-whose lower-layer wiring still leaves 1 um of their own pins are routed
-again in groups, one group per session. Run R17 took the ECO database of
-run R14 (the same flow up to the ECO as release 1.0) through that stage, the
-final stage and a sign-off pass: SIGNOFF PASS, every own check passing, and
-the rule report clean (0.000 um of upper clock tree off M6 and M7); the
-release check on its build passed too. Against
-release 1.0, setup at SS was +9.5 ps, hold at FF +3.4 ps, port-register
-skew 26.1 ps, the skew of ``clk`` 74.0, 54.2 and 49.4 ps and its insertion
-310.5, 231.1 and 192.2 ps at SS, TT and FF; outline, pins, macros, bands and
-supplies are unchanged. R17 was not built from a clean checkout, and no
-release has been made from 4aae001 yet, so the views described above are
-those of release 1.0.
+Release 1.0 (commit 2f0800d, run R16) found 4.774 um of upper clock tree
+off M6 and M7, and its release verdict was SIGNOFF FAIL. Release 1.0.1
+changes the clock trunk stage (the windows of a clock gate's CLK and GCLK
+pins are cut apart, and nets still off their pin access are routed again
+in groups, one group per session), the Makefile (stages remade by content)
+and the four-state reset check. The RTL, the constraints and the flow up to
+the clock trunk stage are unchanged.
+
+The pin order, the outline, the macro placement, the bands and the
+supplies are the same as in release 1.0, and so is the scan chain order,
+which the unchanged scan stage writes. The GDS, the netlist, the Liberty
+models and the SPEF come from the new clock trunk wiring and its repair,
+and must be taken again, as must the LEF, which is written from the new
+database although its pins and bands are unchanged. The figures that
+changed are listed below.
+
+.. table:: Figures changed from release 1.0
+
+   ==================================  ================  ================
+   Figure                              Release 1.0       Release 1.0.1
+   ==================================  ================  ================
+   Setup slack at SS                   +10.0 ps          +9.5 ps
+   Hold slack at FF                    +3.3 ps           +3.4 ps
+   Port registers against mean         26.2 ps           26.1 ps
+   ``clk`` skew at SS, TT, FF          74.1, 53.9, 49.2  74.0, 54.2, 49.4
+   ``clk`` insertion at TT, FF         230.8, 191.9      231.1, 192.2
+   Upper clock tree off M6 and M7      4.774 um          0.000 um
+   ==================================  ================  ================

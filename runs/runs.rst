@@ -34,6 +34,7 @@ at the last stage reached.
    R15   R14 databases         Trunk experiments   +10.0     0          +3.3    --        0     --
    R16   2f0800d, release 1.0  Sign-off, release   +10.0     0          +3.3    0         0     10,826
    R17   4aae001 from R14 ECO  Sign-off            +9.5      0          +3.4    0         0     10,826
+   R18   76435b1, rel. 1.0.1   Sign-off, release   +9.5      0          +3.4    0         0     10,826
    ====  ====================  ==================  ========  =========  ======  ========  ====  ===========
 
 A dash means that the run did not reach the stage that gives the figure.
@@ -57,5 +58,7 @@ stage with the clock gate cut, flow extraction). R16 is the release run of
 release 1.0: ``make signoff`` from a fresh clone, then ``signoff run
 --release``, whose verdict failed on the two rule report faults. R17 takes
 R14's ECO database through the trunk stage of 4aae001, the final stage and
-a sign-off pass; it is no run from a clean checkout.
+a sign-off pass; it is no run from a clean checkout. R18 is the release
+run of release 1.0.1: ``make signoff`` from a fresh clone, with stages
+remade by content, then ``signoff run --release``.
 R01 is timed on the netlist alone, without wires.

@@ -9,11 +9,11 @@ ilkrx,core_area_um2,20990.8
 ilkrx,die_area_um2,22575.2
 ilkrx,excepted_endpoints,231
 ilkrx,exceptions,12
-ilkrx,hold_slack_ns,0.003337
+ilkrx,hold_slack_ns,0.003397
 ilkrx,max_delays_ns,0.952
 ilkrx,period_ns,0.952
-ilkrx,power_mw,109.842
-ilkrx,setup_slack_ns,0.010026
+ilkrx,power_mw,109.843
+ilkrx,setup_slack_ns,0.009544
 ilkrx,synth_cells,55658
 ilkrx,timed_endpoints,30464
-ilkrx,wire_length_um,600883
+ilkrx,wire_length_um,600901

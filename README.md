@@ -7,66 +7,72 @@ macros, tracks the packet state and in-band flow control of every channel,
 and delivers the payload on a 512-bit segmented valid/ready bus. It is one
 flat ASAP7 block at 1.05 GHz (952 ps at SS, 0.63 V, 100 C).
 
-![Routed layout of release 1.0 (run R16)](doc/images/route.png)
+![Routed layout of release 1.0.1 (run R18)](doc/images/route.png)
 
 ## Status
 
-**Release 1.0 is commit 2f0800d**, built in run R16: one uninterrupted
-`make signoff THREADS=8` from a fresh clone with an empty `build/`, then
-`signoff run signoff/ilkrx.toml --release`. `make signoff` gave
-**SIGNOFF PASS** (29 checks passed, the locked limits compared; frozen,
-antenna, rebuilt, levels and record not applicable), and every own check
-passed except the rule report, which found 4.774 um of the upper clock tree
-off M6 and M7 against none. The `--release` run gave **SIGNOFF FAIL**: 29
-checks passed, but its faults check judged 9 of the 11 planted faults of the
-own checks and could not judge the two of the rule report, since that check
-already fails on the clean build.
-**Release 1.0 is therefore not accepted under the manufacturability
-rules**: its clock trunk length off M6/M7 is 4.774 um, with its cause in run
-record R15 (gated nets that reach the root buffer of their gated tree
-through the pin windows of other nets, and short M5 drops inside other
-nets' windows).
+**Release 1.0.1 is commit 76435b1**, built in run R18: one uninterrupted
+`make signoff THREADS=8` from a fresh clone with an empty `build/`, placed
+beside the locked limits so that `signoff` compared them, then
+`signoff run signoff/ilkrx.toml --release --out build/signoff_release`.
+`make signoff` gave **SIGNOFF PASS** (29 checks passed, the locked limits
+compared; frozen, antenna, rebuilt, levels and record not applicable), and
+every own check passed, the rule report included (0.000 um of upper clock
+tree off M6 and M7). The release run gave **SIGNOFF PASS** (30 checks
+passed, all twelve planted faults of the own checks judged, the record
+check passed). `signoff/pending` is empty. Release 1.0.1 is the release
+that the acceptance can take.
 
-Commit 4aae001 changes only the clock trunk stage (the windows of a clock
-gate's CLK and GCLK pins cut apart; nets still off their pin access routed
-again in groups, one group per session). Run R17 took R14's ECO database
-(the same flow up to the ECO) through that stage, the final stage and a
-whole sign-off pass with `make signoff-pass ECO=1`: SIGNOFF PASS with 29
-checks and every own check passing, the rule report included (0.000 um off
-M6/M7). `signoff run --release` on R17's build then gave SIGNOFF PASS with
-30 checks, all 11 planted faults judged. R17 is no run from a clean
-checkout, so no release is built from 4aae001 yet; the next release run (`make signoff` from a fresh clone of this
-commit or a later one, then `signoff run --release`) is the open step. The
-commits after 4aae001 change only records, documents and the list of open
-items, `signoff/pending`, which holds no row from then on (at 2f0800d it
-listed the rule report).
+Release 1.0 (commit 2f0800d, run R16) stays on record with its verdict: its
+`make signoff` passed, but its rule report found 4.774 um of the upper
+clock tree off M6 and M7, and its release run gave SIGNOFF FAIL, because the
+two planted faults of the rule report could not be judged while that check
+failed on the clean build. Release 1.0 is not accepted under the
+manufacturability rules. Release 1.0.1 differs from it in three ways:
 
-| Target | Limit | Release 1.0 (R16, 2f0800d) | R17 (4aae001) | Source |
+- The clock trunk stage cuts apart the pin windows of a clock gate's CLK
+  and GCLK pins and routes the nets still off their pin access again, one
+  group a session (commit 4aae001, runs R15 and R17).
+- The Makefile remakes a stage by the content of its inputs, not by their
+  dates, so a fresh checkout beside a finished build remakes nothing
+  (run R18, section 1).
+- The four-state reset check compares every control output with its reset
+  value while each reset pin is low. It had passed a flop left out of the
+  reset (`fc_link_xoff`), now the planted fault `reset_link_xoff`.
+
+The RTL, the constraints and the flow up to the clock trunk stage are those
+of release 1.0. The ECO stage reads the same parasitics as before, from the
+copy of the first sign-off pass that `make signoff` keeps.
+
+The targets of release 1.0.1 are given below against release 1.0.
+
+| Target | Limit | Release 1.0.1 (R18, 76435b1) | Release 1.0 (R16, 2f0800d) | Source |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 952 ps | setup WNS +10.0 ps at SS; hold WNS +3.3 ps at FF; both modes | +9.5 ps; +3.4 ps | `signoff` slack |
-| Latency, first word in to output | at most 14 cycles | 10 cycles | 10 cycles | `signoff` bench, `workload` |
+| Core clock at SS, 0.63 V, 100 C | 952 ps | setup WNS +9.5 ps at SS; hold WNS +3.4 ps at FF; both modes | +10.0 ps; +3.3 ps | `signoff` slack |
+| Latency, first word in to output | at most 14 cycles | 10 cycles | same | `signoff` bench, `workload` |
 | Throughput | at least 1.0 beat per cycle | 1.0 beat per cycle, 7.63 payload words per cycle; backlog drain 7.99 words per cycle | same | `workload`, `hold` |
 | Cells (planned about 50,000) | ceiling 100,000 | 55,658 at synthesis (`NUM_CHANNELS` = 48) | same | `signoff` size |
 | Starting utilization | 48% | 48.00% at floorplan, 51.06% final | same | `checks/utilization.py` |
-| SLVT share | at most 25% | 3.37% of standard cells | 3.37% | `checks/slvt_share.py` |
+| SLVT share | at most 25% | 3.37% of standard cells | same | `checks/slvt_share.py` |
 | Outline | 4:1 strip, die at most 22,600 um2 | 290.088 x 72.360 um core, 294.408 x 76.680 um die (22,575 um2) | same | `signoff` goals |
-| Clock skew / insertion delay, `clk` | 80 ps / 350 ps | skew 74.1 ps at SS, 53.9 at TT, 49.2 at FF; insertion 310.5 ps at SS | skew 74.0, 54.2, 49.4 ps; insertion 310.5 ps | `checks/clock_tree.py` |
+| Clock skew / insertion delay, `clk` | 80 ps / 350 ps | skew 74.0 ps at SS, 54.2 at TT, 49.4 at FF; insertion 310.5 ps at SS | skew 74.1, 53.9, 49.2 ps; insertion 310.5 ps | `checks/clock_tree.py` |
 | Clock skew / insertion delay, `pclk` | 80 ps / 350 ps | skew 2.1 ps at SS; insertion 66.7 ps at SS | same | `checks/clock_tree.py` |
-| Port registers against the mean clock arrival | 47.6 ps | 26.2 ps | 26.1 ps | `signoff` clocks |
-| Clock-pin slew at TT | 60 ps | 54.3 ps | 54.3 ps | `signoff` clocks |
+| Port registers against the mean clock arrival | 47.6 ps | 26.1 ps | 26.2 ps | `signoff` clocks |
+| Clock-pin slew at TT | 60 ps | 54.3 ps | same | `signoff` clocks |
 | Static IR drop | 3% per rail | 1.49% VDD, 1.70% VSS | same | `signoff` ir |
-| Power | -- | 109.8 mW at TT on the workload run | 109.8 mW | `signoff` power |
+| Power | -- | 109.8 mW at TT on the workload run | same | `signoff` power |
 | Routing and DRC | clean | 0 router violations, no opens or shorts, no marker in the judged rules | same | `signoff` routing, drc |
+| Four-state reset | no unknown after reset, reset values held in reset | RTL and final netlist pass | RTL and final netlist pass (no check in reset) | `checks/reset_xcheck` |
 | Scan shift through every chain | pass | 16 of 16 chains, final netlist | same | `checks/scan_shift` |
 | Hand-off views | pins, edges, layers, bands, clocks | LEF and Liberty at SS, TT and FF pass | same | `checks/handoff_views.py` |
-| Manufacturability rule report | clean | padding and reserved bands clean; **4.774 um** of clock net above the final level off M6 and M7 | **clean**: 0.000 um off M6/M7, padding and bands clean | `checks/rule_report.py` |
+| Manufacturability rule report | clean | **clean**: 0.000 um of upper clock tree off M6/M7, padding and bands clean | **4.774 um** off M6/M7, padding and bands clean | `checks/rule_report.py` |
 
-Run R16's figures equal those of runs R13 and R14 (the flow scripts of
-6396edb, which 2f0800d keeps; the commits between them change only own
-checks, records and documents) to the last digit, and its `runs/signoff.csv` is the same file. The pictures
-and the pin and macro tables below come from R16
-(`runs/r16_release_1_0.rst`, `runs/r17_trunk_alone_signoff.rst`,
-`runs/r15_trunk_cell_cuts_and_alone.rst`).
+Run R18's figures equal those that the record of run R17 gives, which took
+R14's ECO database through the same clock trunk stage. Against release 1.0
+they differ only where the trunk stage rewired the upper clock nets (run
+R18, section 5). The pictures, the pin and macro tables below and
+`runs/signoff.csv` come from R18 (`runs/r18_release_1_0_1.rst`; release
+1.0 in `runs/r16_release_1_0.rst`).
 
 Closed: specification and interface datasheet, Murphi models, Python
 reference model, the whole RTL at full size (frozen), the testbench (twelve
@@ -79,24 +85,20 @@ final-level nets, global and detailed routing with no overflow and no
 router violations, the scripted ECO stage, the clock trunk stage with its
 repair route, fill, GDS and the hand-off views (GDS, netlist, LEF, Liberty
 and SPEF at SS, TT and FF, SDC of both modes, scan chain order and the rule
-report), the hand-off view check, planted faults for every own check, and
-release 1.0 with the verdict above.
+report), the hand-off view check, planted faults for every own check
+(twelve), remaking by content, and release 1.0.1 with the verdict above.
 
 Open:
 
-- A release run of 4aae001 or later. Until it is made, the only release
-  is 1.0, which is not accepted on the rule report (4.774 um) and whose
-  release verdict is SIGNOFF FAIL on the two rule report faults; the rule
-  report passes at 4aae001 only in run R17, from R14's ECO database.
-- Known weaknesses: the Makefile remakes a stage by file dates, not by
-  content. The four-state reset check looks for unknowns only after reset,
-  and a flop left out of the reset is loaded from reset flops within a few
-  cycles of it, so it is no longer unknown by then. This is why it once
-  missed an `fc_link_xoff` planted in the RTL. The check now also compares
-  every control output with its reset value while each reset pin is low,
-  and the planted fault `reset_link_xoff` fails that item. A forgotten
-  flop whose wrong value does not reach a control output during reset is
-  still not seen.
+- No target is open in release 1.0.1, and `signoff/pending` holds no row.
+- Known weaknesses: the four-state reset check compares the nine control
+  outputs with their reset values during reset and looks for unknowns
+  after it, so a flop left out of the reset whose value reaches none of
+  those outputs during reset is still not seen, and the data outputs, which
+  have no reset value, are not compared. A stage stamp holds no thread count
+  and no tool version, so a change of either remakes nothing, and the
+  copies of the GDS, netlist and scan order into `build/handoff` still
+  follow the date of `final.odb`.
 
 The clock tree is the tree builder's from each clock pin, with the
 project's own macro clock buffers, clock-gate feed and delay buffers and
@@ -106,7 +108,7 @@ freeze, in form only, so that the four-state reset check can compile it.
 ## Pins and macros
 
 The pins follow the specification's pin plan (section 6.4). Their order
-along each edge in run R16 (release 1.0) is listed below (generated by
+along each edge in run R18 (release 1.0.1) is listed below (generated by
 `runs/analysis/handoff_tables.tcl`); x counts from the west end of the die
 and y from its south end.
 
@@ -157,8 +159,8 @@ and y from its south end.
 | east | `scan_in[15:0]` | `scan_*` | M4 | 16 | 13.788 | 38.316 |
 | east | `scan_out[15:0]` | `scan_*` | M4 | 16 | 39.660 | 68.844 |
 
-The nine macros stand in one row. Their lower-left corners in run R16
-(release 1.0) are listed below.
+The nine macros stand in one row. Their lower-left corners in run R18
+(release 1.0.1) are listed below.
 
 | Instance | Master | x (um) | y (um) | Orientation |
 |---|---|---:|---:|---|
@@ -208,7 +210,7 @@ SIGNOFF PASS counts as signed off.
 | `make bench` | `signoff` on the RTL and testbench, with coverage and mutants |
 | `make place` | Synthesis, floorplan, global and detailed placement |
 | `make route` | On to scan stitching, clock tree, global and detailed routing |
-| `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`) |
+| `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`). A stage or pass is run again only when the SHA-256 of one of its inputs changes (stamps in `build/stamps`), so a fresh checkout beside a finished build remakes nothing |
 | `make signoff-pass` | One sign-off pass on the build as it stands: final views, the whole `signoff` run with `--record`, and the project's own checks (`ECO=1` from the clock trunk stage after the ECO) |
 | `make checks`, `make check-views` | The project's own checks on the build as it stands; the hand-off view check alone |
 | `make eco`, `make trunk` | The ECO stage on the routed database (clock split, timing repair, guide lift, detailed route of every net), and the clock trunk stage after it |

@@ -407,7 +407,8 @@ of one net, and of a clock gate's CLK and GCLK pins, cut apart. Nets whose
 lower-layer wiring still leaves 1 um of their own pins are then routed again
 in groups whose spans keep clear of each other's windows, one group per
 session, until none is left. A detailed route of the whole block then
-repairs the spacing that the held wiring hid from the router. In run R17
+repairs the spacing that the held wiring hid from the router. In runs R17
+and R18 (release 1.0.1)
 the 184 nets above the final level have 5,089 um on M6 and M7 and none on
 M2 to M5 outside pin access, against 4.8 um in runs R13 and R14, whose trunk
 stage had neither the clock gate cut nor the groups, and 143.3 um in run

@@ -250,7 +250,7 @@ tables are the same as R16's.
    ===============================  ===========  ===========
 
 Some stage times differ from R16's by a few percent, as expected of a run
-on a shared machine, and the trunk passes took 2,518 s against 2,765 s.
+on a machine that ran other jobs alongside, and the trunk passes took 2,518 s against 2,765 s.
 
 6 Not checked
 -------------

@@ -13,6 +13,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/ilkrx/setup.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan gplace place scan cts groute route eco trunk final handoff signoff signoff-pass pictures \
+        peak signoff-peak check-peak-mutants \
         flow check-floorplan test model bench early ci FORCE
 
 # ----------------------------------------------------------------------------
@@ -237,6 +238,7 @@ signoff-pass: final handoff
 # before final are left out, since a pass reads them only through the
 # database that they made.
 PASS_SOURCES := $(shell find rtl tb checks signoff tests flow/constraints -type f ! -path '*/__pycache__/*' \
+                  ! -name 'ilkrx_eco.toml' \
                   ! -path '*/.pytest_cache/*' ! -name '*.pyc' | LC_ALL=C sort) \
                 $(FLOW_LIB) $(wildcard flow/lib/*.py) flow/rules.py flow/check_floorplan.tcl \
                 flow/ilkrx/final.tcl flow/ilkrx/mode_sdc.tcl flow/ilkrx/handoff.tcl design.json Makefile
@@ -263,11 +265,16 @@ build/passes/eco.status: build/stamps/pass_eco
 
 # From a clean checkout: the full build and a sign-off pass, then the ECO
 # stage on the routed database with the parasitics of that pass, and the
-# final views and sign-off again. A stage or pass whose input stamp has not
-# changed is not run again.
-signoff: build/passes/eco.status
+# final views and sign-off again; release 1.0.1 is then complete. The
+# BUFFER_PEAK ECO of release 1.1 follows on its final database, with its own
+# sign-off. A stage or pass whose input stamp has not changed is not run
+# again.
+include eco/peak.mk
+
+signoff: build/passes/eco.status build/passes/peak.status
 	@echo "pre-ECO sign-off pass: $$(cat build/passes/pre_eco.status)"
-	@echo "sign-off pass: $$(cat build/passes/eco.status)"
+	@echo "sign-off pass, release 1.0.1: $$(cat build/passes/eco.status)"
+	@echo "sign-off pass, release 1.1: $$(cat build/passes/peak.status)"
 
 # ----------------------------------------------------------------------------
 # Models and testbench
@@ -275,6 +282,10 @@ signoff: build/passes/eco.status
 
 test:
 	$(PYTHON) -m pytest -q model
+
+# Mutants of the BUFFER_PEAK logic against the bench, in the patched copy
+check-peak-mutants:
+	$(PYTHON) eco/peak_mutants.py build/checks/peak_mutants
 
 model:
 	$(MAKE) -C model/murphi

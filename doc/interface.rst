@@ -411,10 +411,13 @@ read 0 and ignore writes. RO registers ignore writes.
    0x014         ``HOLD_TIMEOUT``    RW    64           [15:0] cycles before a held word is closed
    0x018         ``STATUS``          RO    --           [7:0] entries in use, [8] ``fc_link_xoff``,
                                                         [9] calendar in step
-   0x01C         ``COUNT_CLEAR``     WO    --           Bit i set clears counter i
+   0x01C         ``COUNT_CLEAR``     WO    --           Bit i set clears counter i (i below 7), bit 7 set
+                                                        clears ``BUFFER_PEAK``
    0x020         ``FC_XOFF0``        RO    --           ``fc_chan_xoff[31:0]``
    0x024         ``FC_XOFF1``        RO    --           ``fc_chan_xoff[63:32]``
    0x028         ``FC_XOFF2``        RO    --           ``fc_chan_xoff[95:64]``
+   0x02C         ``BUFFER_PEAK``     RO    0            [7:0] most entries in use since the core reset
+                                                        or the last clear (release 1.1)
    0x040         ``COUNT_CRC``       RO    0            Counter 0: bad-CRC control words
    0x044         ``COUNT_FRAMING``   RO    0            Counter 1: framing errors
    0x048         ``COUNT_DROP``      RO    0            Counter 2: dropped beats
@@ -424,6 +427,15 @@ read 0 and ignore writes. RO registers ignore writes.
    0x058         ``COUNT_PACKETS``   RO    0            Counter 6: packets ended on the bus
    0x200+4c      ``CAL_ENTRY[c]``    RW    c, enabled   [6:0] calendar entry of channel c, [8] enable
    ============  ==================  ====  ===========  ==================================================
+
+``BUFFER_PEAK`` holds the highest value that ``STATUS[7:0]`` has taken since
+``rst_n`` last rose or since the last write of ``COUNT_CLEAR`` with bit 7 set.
+It is updated one ``clk`` cycle after the occupancy, so a read that samples a
+new peak in ``STATUS`` may show it in ``BUFFER_PEAK`` only from the next read.
+Its read has the same bridge timing as that of ``STATUS``. A clear loads the
+present occupancy, so after a clear on a buffer that is not empty the register
+reads the entries then in use. ``presetn`` leaves it unchanged. Releases 1.0
+and 1.0.1 do not have the register, and there offset 0x02C reads 0.
 
 Counters are 32 bits wide and wrap. Bits of ``FC_XOFF*`` above N read 0, and
 so do ``CAL_ENTRY`` offsets of channels N and above. ``COUNT_CRC`` and
@@ -448,6 +460,9 @@ cycle, the outcome is fixed as given in the following table.
    ``COUNT_CLEAR`` and an increment of the same counter                  The counter reads 1 (the clear acts first, then the event
                                                                          is counted)
    APB read and an increment                                             The read returns the value before the increment
+   ``COUNT_CLEAR`` bit 7 and a new peak of the occupancy                 ``BUFFER_PEAK`` takes the occupancy of that cycle (the clear
+                                                                         acts first, then the present occupancy is taken)
+   APB read of ``BUFFER_PEAK`` and a new peak                            The read returns the value before the new peak
    ``CAL_ENTRY`` write and a flow-control update to the channel's entry  The update uses the old entry; the channel keeps its XOFF state
                                                                          and takes its new entry's bits from the next update
    ``CAL_GROUPS`` write and a control word                               The control word is applied with the old length; the calendar

@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+# ============================================================================
+# cone.py -- fan-in cones of changed registers
+# ============================================================================
+
+import argparse
+import glob
+import re
+import sys
+
+CELL = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
+PIN = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
+DECLARATION = re.compile(r"^\s*(input|output|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[\w$]+)\s*;")
+
+
+def plain(name):
+    name = name.strip()
+    return name[1:].strip() if name.startswith("\\") else name
+
+
+def read_netlist(path):
+    cells = {}
+    ports = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if current is not None:
+                match = PIN.match(line)
+                if match:
+                    net = match.group(2).strip()
+                    if net:
+                        cells[current][1][match.group(1)] = plain(net)
+                    continue
+                if line.strip() == ");":
+                    current = None
+                    continue
+                sys.exit(f"cone.py: unread line in {path}: {line.rstrip()}")
+            match = DECLARATION.match(line)
+            if match:
+                kind, msb, lsb, name = match.groups()
+                if kind != "wire":
+                    name = plain(name)
+                    if msb is None:
+                        ports[name] = kind
+                    else:
+                        for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
+                            ports[f"{name}[{bit}]"] = kind
+                continue
+            if re.match(r"^\s*assign\b", line):
+                sys.exit(f"cone.py: assign statements are not handled: {line.rstrip()}")
+            match = CELL.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire"):
+                current = plain(match.group(2))
+                cells[current] = (match.group(1), {})
+    return cells, ports
+
+
+def read_directions(lef_paths):
+    directions = {}
+    macro = pin = None
+    for path in lef_paths:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    directions.setdefault(macro, {})
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = pin = None
+    return directions
+
+
+def is_register(master):
+    return master.startswith(("DFF", "SDF", "DHL", "DLL", "ICG"))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="netlist of the released build")
+    parser.add_argument("--new", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--prefix", default="eco_peak")
+    parser.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+
+    lefs = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
+    directions = read_directions(lefs)
+    old_cells, _ = read_netlist(args.old)
+    cells, ports = read_netlist(args.new)
+
+    # Macro buses, most significant bit first
+    for name, (master, pins) in cells.items():
+        for pin, net in list(pins.items()):
+            if f"{pin}[0]" not in directions.get(master, {}):
+                continue
+            del pins[pin]
+            bits = [plain(bit) for bit in net.strip("{} ").split(",")] if net.startswith("{") else None
+            if bits is None:
+                width = len([key for key in directions[master] if key.startswith(pin + "[")])
+                bits = [f"{net}[{bit}]" for bit in reversed(range(width))]
+            for index, bit in enumerate(reversed(bits)):
+                pins[f"{pin}[{index}]"] = bit
+
+    # Drivers and pin directions
+    driver = {}
+    for name, (master, pins) in cells.items():
+        if master not in directions:
+            sys.exit(f"cone.py: no LEF view of {master}")
+        for pin, net in pins.items():
+            direction = directions[master].get(pin)
+            if direction is None:
+                sys.exit(f"cone.py: {master} has no pin {pin}")
+            if direction == "OUTPUT":
+                driver[net] = (name, pin)
+    for port, kind in ports.items():
+        if kind == "input":
+            driver[port] = ("port", port)
+
+    def inputs(name):
+        master, pins = cells[name]
+        return [(pin, net) for pin, net in pins.items() if directions[master][pin] == "INPUT"]
+
+    registers = {name for name, (master, _) in cells.items() if is_register(master)}
+    old_registers = {name for name, (master, _) in old_cells.items() if is_register(master)}
+    new_registers = sorted(registers - old_registers)
+    gone = sorted(old_registers - registers)
+    if gone:
+        sys.exit(f"cone.py: registers of the release missing from the new netlist: {gone[:10]}")
+
+    def cone(name):
+        gates = set()
+        leaves = set()
+        stack = [net for pin, net in inputs(name) if pin != "CLK"]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = driver.get(net)
+            if source is None:
+                sys.exit(f"cone.py: net {net} has no driver")
+            cell, pin = source
+            if cell == "port" or is_register(cells[cell][0]) or not pin_is_logic(cell):
+                leaves.add(net)
+                continue
+            gates.add(cell)
+            stack.extend(net for _, net in inputs(cell))
+        return gates, leaves
+
+    def pin_is_logic(cell):
+        return cells[cell][0].split("_ASAP7")[0] not in ("fakeregfile_128x64",) and "ASAP7" in cells[cell][0]
+
+    # Changed registers
+    new_outputs = {net for reg in new_registers for pin, net in cells[reg][1].items()
+                   if directions[cells[reg][0]][pin] == "OUTPUT"}
+    changed = list(new_registers)
+    cones = {}
+    for reg in sorted(registers):
+        gates, leaves = cone(reg)
+        cones[reg] = (gates, leaves)
+        if reg not in new_registers and leaves & new_outputs:
+            changed.append(reg)
+
+    gates = set()
+    leaves = set()
+    for reg in changed:
+        gates |= cones[reg][0]
+        leaves |= cones[reg][1]
+
+    # Plain buffers are not copied. The database's own repair buffers the
+    # copied nets for their placed loads.
+    def through_buffers(net):
+        while net in driver and driver[net][0] in buffers:
+            net = cells[driver[net][0]][1]["A"]
+        return net
+
+    buffers = {gate for gate in gates if cells[gate][0].startswith("BUF")}
+    gates -= buffers
+
+    # Names in the database
+    net_names = {}
+    for index, net in enumerate(sorted(set(net for gate in gates for net in cells[gate][1].values()
+                                           if driver.get(net, (None,))[0] == gate) | new_outputs)):
+        net_names[net] = f"{args.prefix}_net_{index}"
+    gate_names = {gate: f"{args.prefix}_{index}" for index, gate in enumerate(sorted(gates))}
+
+    def reference(net):
+        net = through_buffers(net)
+        if net in net_names:
+            return f"new {net_names[net]}"
+        cell, pin = driver[net]
+        if cell == "port":
+            return f"port {{{net}}}"
+        return f"pin {{{cell}}} {pin}"
+
+    with open(args.tcl, "w") as out:
+        out.write("# Written by eco/cone.py from\n")
+        out.write(f"#   {args.old}\n#   {args.new}\n")
+        out.write(f"set eco_new_registers {{\n")
+        for reg in new_registers:
+            master, pins = cells[reg]
+            out.write(f"  {{{{{reg}}} {master} {{")
+            out.write(" ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(pins.items()) if pin != "CLK"))
+            out.write("}}\n")
+        out.write("}\n")
+        out.write("set eco_changed_registers {\n")
+        for reg in changed:
+            if reg in new_registers:
+                continue
+            master, pins = cells[reg]
+            out.write(f"  {{{{{reg}}} {{")
+            out.write(" ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(pins.items())
+                               if pin != "CLK" and directions[master][pin] == "INPUT"))
+            out.write("}}\n")
+        out.write("}\n")
+        out.write("set eco_gates {\n")
+        for gate in sorted(gates, key=lambda name: gate_names[name]):
+            master, pins = cells[gate]
+            out.write(f"  {{{gate_names[gate]} {master} {{")
+            out.write(" ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(pins.items())))
+            out.write("}}\n")
+        out.write("}\n")
+        out.write("set eco_leaves {\n")
+        for net in sorted(leaves):
+            if net not in net_names:
+                out.write(f"  {{{reference(net)}}}\n")
+        out.write("}\n")
+
+    print(f"cone.py: {len(new_registers)} new registers, {len(changed) - len(new_registers)} changed registers, "
+          f"{len(gates)} gates ({len(buffers)} buffers left out), {len(leaves)} leaf nets")
+    for reg in changed:
+        print(f"  {'new' if reg in new_registers else 'changed':8s} {reg}")
+
+
+if __name__ == "__main__":
+    main()

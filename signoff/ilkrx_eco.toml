@@ -1,0 +1,96 @@
+# ============================================================================
+# ilkrx_eco.toml -- sign-off of release 1.1, the BUFFER_PEAK ECO
+# ============================================================================
+
+include  = "signoff/ilkrx.limits.toml"
+name     = "ilkrx-eco"
+design   = "eco/design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/eco/build/synth/ilkrx.v"
+odb   = "build/eco/build/flow/final.odb"
+gds   = "build/eco/build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen layout of release 1.0.1
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/flow/final.odb"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.buffer_peak*", "u_regs.read_peak_reg"]
+reason = "the nine BUFFER_PEAK flops are new sinks of the clock tree, each on the nearest ungated leaf net of clk"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/ilkrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/ilkrx_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Buffer macro
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/model/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The specification budgets the scan ports in shift mode only. In the
+# functional mode the chains are idle (scan_en held low), and the ports are
+# held to the core ports' budget, as the functional SDC sets it.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.430]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in before placement and the chains are stitched by location after it"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset pin enters its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_reg", "u_bridge.armed_apb_reg", "u_bridge.acknowledge_reg", "u_bridge.armed_reg"]
+reason = "four-phase request and acknowledge and the armed flag, each one bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_write_reg", "u_bridge.held_address[*]_reg", "u_bridge.held_wdata[*]_reg",
+          "u_bridge.read_data_hold[*]_reg"]
+reason = "held stable while the request or acknowledge is high and captured only under the synchronized handshake"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes from the pclk flops to the clk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable field in bits 31:24, and bits not listed ignore writes (interface datasheet, section 7.2)"
+

@@ -13,7 +13,6 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/ilkrx/setup.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan gplace place scan cts groute route eco trunk final handoff signoff signoff-pass pictures \
-        peak signoff-peak check-peak-mutants \
         flow check-floorplan test model bench early ci FORCE
 
 # ----------------------------------------------------------------------------
@@ -282,10 +281,6 @@ signoff: build/passes/eco.status build/passes/peak.status
 
 test:
 	$(PYTHON) -m pytest -q model
-
-# Mutants of the BUFFER_PEAK logic against the bench, in the patched copy
-check-peak-mutants:
-	$(PYTHON) eco/peak_mutants.py build/checks/peak_mutants
 
 model:
 	$(MAKE) -C model/murphi

@@ -5,6 +5,8 @@
 # The patch goes into a copy of the tree, which then builds and checks the
 # ECO with the released scripts. The copy's build folder is a link to one
 # beside it, so that a fresh copy keeps the ECO's build.
+.PHONY: peak peak-route3 signoff-peak check-peak-mutants
+
 PEAK_TREE    := build/eco/tree
 PEAK_BUILD   := build/eco/build
 PEAK_PATCH   := eco/buffer_peak.patch
@@ -62,12 +64,23 @@ $(PEAK_BUILD)/flow/peak_placed.odb: build/stamps/peak | $(PEAK_TREE)/tree.done
 	cp build/rules/ilkrx_rules.tcl $(PEAK_BUILD)/rules/ilkrx_rules.tcl
 	$(call peak_run,eco/peak.tcl,peak)
 
-# Two routing rounds, each in a session of its own
+# Routing rounds, each in a session of its own, and a third only where the
+# second left violations
 $(eval $(call stamp_rule,peak_route,$(PEAK_BUILD)/flow/peak_placed.odb eco/peak_route.tcl eco/settings.tcl \
   $(FLOW_LIB)))
 $(PEAK_BUILD)/flow/peak.odb: build/stamps/peak_route
 	$(call peak_run,eco/peak_route.tcl,peak_route1,PEAK_ROUTE_ROUND=1)
 	$(call peak_run,eco/peak_route.tcl,peak_route2,PEAK_ROUTE_ROUND=2)
+	@if [ "$$(cat $(PEAK_BUILD)/flow/reports/peak_route2.drc.count)" != 0 ]; then \
+	  $(MAKE) --no-print-directory peak-route3; \
+	else \
+	  cp $(PEAK_BUILD)/flow/peak_route2.odb $@; \
+	fi
+
+peak-route3:
+	$(call peak_run,eco/peak_route.tcl,peak_route3,PEAK_ROUTE_ROUND=3)
+	test "$$(cat $(PEAK_BUILD)/flow/reports/peak_route3.drc.count)" = 0
+	cp $(PEAK_BUILD)/flow/peak_route3.odb $(PEAK_BUILD)/flow/peak.odb
 
 $(PEAK_BUILD)/flow/final.odb: export FLOW_INPUT := peak
 $(PEAK_BUILD)/flow/final.odb: $(PEAK_BUILD)/flow/peak.odb
@@ -119,3 +132,9 @@ build/passes/peak.status: build/stamps/pass_peak
 	echo "exit $$status" > $@; \
 	exit $$status
 
+
+# Mutants of the BUFFER_PEAK logic against the bench, run in the patched copy
+PEAK_ONLY ?=
+
+check-peak-mutants:
+	$(PYTHON) eco/peak_mutants.py build/checks/peak_mutants $(if $(PEAK_ONLY),--only $(PEAK_ONLY))

@@ -94,3 +94,14 @@ names  = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]"
           "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a writable field in bits 31:24, and bits not listed ignore writes (interface datasheet, section 7.2)"
 
+
+# ----------------------------------------------------------------------------
+# Planted faults of the own checks
+# ----------------------------------------------------------------------------
+# The mutation check of the BUFFER_PEAK logic, given the bench of release
+# 1.0.1 in the patched copy, finds survivors.
+[[fault]]
+name    = "peak_bench_release"
+build   = "cp tb/ilkrx_tb.sv tb/ilkrx_tb_pkg.sv build/eco/tree/tb/"
+command = "make --no-print-directory -C build/eco/tree check-peak-mutants PEAK_ONLY=clear_stuck0,reset_lost,compare_stuck1"
+says    = "SURVIVORS"

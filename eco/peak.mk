@@ -5,7 +5,7 @@
 # The patch goes into a copy of the tree, which then builds and checks the
 # ECO with the released scripts. The copy's build folder is a link to one
 # beside it, so that a fresh copy keeps the ECO's build.
-.PHONY: peak peak-route3 signoff-peak check-peak-mutants
+.PHONY: peak signoff-peak check-peak-mutants
 
 PEAK_TREE    := build/eco/tree
 PEAK_BUILD   := build/eco/build
@@ -64,23 +64,26 @@ $(PEAK_BUILD)/flow/peak_placed.odb: build/stamps/peak | $(PEAK_TREE)/tree.done
 	cp build/rules/ilkrx_rules.tcl $(PEAK_BUILD)/rules/ilkrx_rules.tcl
 	$(call peak_run,eco/peak.tcl,peak)
 
-# Routing rounds, each in a session of its own, and a third only where the
-# second left violations
+# Routing rounds, each in a session of its own, until one leaves no
+# violation, four at most
+PEAK_ROUTE_ROUNDS := 1 2 3 4
+
 $(eval $(call stamp_rule,peak_route,$(PEAK_BUILD)/flow/peak_placed.odb eco/peak_route.tcl eco/settings.tcl \
   $(FLOW_LIB)))
 $(PEAK_BUILD)/flow/peak.odb: build/stamps/peak_route
-	$(call peak_run,eco/peak_route.tcl,peak_route1,PEAK_ROUTE_ROUND=1)
-	$(call peak_run,eco/peak_route.tcl,peak_route2,PEAK_ROUTE_ROUND=2)
-	@if [ "$$(cat $(PEAK_BUILD)/flow/reports/peak_route2.drc.count)" != 0 ]; then \
-	  $(MAKE) --no-print-directory peak-route3; \
-	else \
-	  cp $(PEAK_BUILD)/flow/peak_route2.odb $@; \
-	fi
-
-peak-route3:
-	$(call peak_run,eco/peak_route.tcl,peak_route3,PEAK_ROUTE_ROUND=3)
-	test "$$(cat $(PEAK_BUILD)/flow/reports/peak_route3.drc.count)" = 0
-	cp $(PEAK_BUILD)/flow/peak_route3.odb $(PEAK_BUILD)/flow/peak.odb
+	rm -f $(PEAK_BUILD)/flow/peak_route*.odb $(PEAK_BUILD)/flow/reports/peak_route*
+	@for round in $(PEAK_ROUTE_ROUNDS); do \
+	  echo "openroad eco/peak_route.tcl > $(PEAK_BUILD)/flow/peak_route$$round.log"; \
+	  (cd $(PEAK_TREE) && PEAK_ROUTE_ROUND=$$round /usr/bin/time -f "peak_route$$round: %e s" \
+	    -o build/flow/peak_route$$round.time $(OPENROAD) eco/peak_route.tcl \
+	    > build/flow/peak_route$$round.log 2>&1) \
+	    || { tail -n 30 $(PEAK_BUILD)/flow/peak_route$$round.log; exit 1; }; \
+	  cat $(PEAK_BUILD)/flow/peak_route$$round.time; \
+	  count=$$(cat $(PEAK_BUILD)/flow/reports/peak_route$$round.drc.count); \
+	  echo "round $$round: $$count router violations"; \
+	  if [ "$$count" = 0 ]; then cp $(PEAK_BUILD)/flow/peak_route$$round.odb $@; exit 0; fi; \
+	done; \
+	exit 1
 
 $(PEAK_BUILD)/flow/final.odb: export FLOW_INPUT := peak
 $(PEAK_BUILD)/flow/final.odb: $(PEAK_BUILD)/flow/peak.odb

@@ -18,15 +18,16 @@ set block [ord::get_db_block]
 
 # The first round routes the changed nets on the kept wiring of the block
 # and stops early, since the router does not take up the kept wires that
-# block them. Each later round first unroutes the nets of the block that the
-# last round's violations name, and then routes to the end.
-set iterations $route_iterations
+# block them. Each later round first unroutes every net that the last
+# round's violations name. A round stops after a set number of iterations,
+# because the router's later iterations rip up wide regions of the kept
+# wiring: on the first trial the violations fell from 74 to 2 in 21
+# iterations and rose to 191 by the 64th.
+set iterations $peak_later_round_iterations
 set unrouted {}
 if {$round == 1} {
   set iterations $peak_first_round_iterations
 } else {
-  set changed [split [string trim [read [set handle [open $dir/peak_changed_nets.txt]]]] "\n"]
-  close $handle
   set report [open $dir/peak_route[expr {$round - 1}].drc.rpt]
   set named [dict create]
   while {[gets $report line] >= 0} {
@@ -43,7 +44,7 @@ if {$round == 1} {
 
   foreach name [dict keys $named] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || $name in $changed} {
+    if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
     if {[$net getSigType] eq "CLOCK" && ![clock_net_is_final $net]} {
@@ -55,7 +56,7 @@ if {$round == 1} {
     }
     lappend unrouted $name
   }
-  puts "eco: [dict size $named] nets in the last round's violations, [llength $unrouted] of the block unrouted"
+  puts "eco: [dict size $named] nets in the last round's violations, [llength $unrouted] unrouted"
 }
 
 detailed_route \
@@ -72,4 +73,4 @@ close $handle
 set handle [open $dir/peak_route$round.drc.count w]
 puts $handle $violations
 close $handle
-puts "eco: round $round, [llength $unrouted] nets of the block rerouted, $violations router violations"
+puts "eco: round $round, [llength $unrouted] nets unrouted, $violations router violations"

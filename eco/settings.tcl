@@ -14,6 +14,8 @@ set peak_leaf_extra_sinks 2
 set peak_setup_margin  10
 set peak_hold_margin   0
 
-# The first routing round stops after this many iterations, once the
-# violations left are those on the kept wiring around the new cells
+# Iterations of the first routing round, which ends once the violations
+# left are those on the kept wiring around the new cells, and of each later
+# round
 set peak_first_round_iterations 6
+set peak_later_round_iterations 20

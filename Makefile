@@ -305,9 +305,10 @@ early: build/flow/gplace.odb
 flow: gplace check-floorplan
 
 # The testbench checks and the flow run side by side, each on its own cores.
+# The bench of release 1.1 runs on the patched copy after release 1.0.1's.
 ci:
 	$(MAKE) test
-	$(MAKE) bench THREADS=6 > build/ci_bench.log 2>&1 & bench_job=$$!; \
+	{ $(MAKE) bench THREADS=6 && $(MAKE) bench-peak THREADS=6; } > build/ci_bench.log 2>&1 & bench_job=$$!; \
 	$(MAKE) flow early THREADS=8; flow_status=$$?; \
 	wait $$bench_job; bench_status=$$?; \
 	cat build/ci_bench.log; \

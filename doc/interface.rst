@@ -129,7 +129,9 @@ n flops is inverted when n is odd. Chain 0 starts with the ``pclk`` flops of
 the APB bridge and passes a lockup latch (``scan_lockup_0``, open while
 ``pclk`` is low) before its first ``clk`` flop. No chain ends on the first
 stage of a synchronizer. The order of each chain is listed in the layout
-record that comes with the block.
+record that comes with the block. In release 1.1 the nine flops of
+``BUFFER_PEAK`` and its read select join chain 9, which then has nine flops
+more than the longest of the others.
 
 3 Beat input
 ============

@@ -5,7 +5,7 @@
 # The patch goes into a copy of the tree, which then builds and checks the
 # ECO with the released scripts. The copy's build folder is a link to one
 # beside it, so that a fresh copy keeps the ECO's build.
-.PHONY: peak signoff-peak check-peak-mutants
+.PHONY: peak signoff-peak check-peak-mutants bench-peak
 
 PEAK_TREE    := build/eco/tree
 PEAK_BUILD   := build/eco/build
@@ -104,7 +104,15 @@ $(PEAK_BUILD)/handoff/ilkrx.gds $(PEAK_BUILD)/handoff/ilkrx.v: $(PEAK_BUILD)/han
 $(PEAK_BUILD)/handoff/ilkrx.scan_chains.txt: $(PEAK_BUILD)/flow/final.odb
 	cp $(PEAK_BUILD)/flow/scan_chains.txt $@
 
-peak: $(PEAK_VIEWS)
+# Worst paths through the new logic, for the record
+PEAK_REPORTS := $(PEAK_BUILD)/flow/reports/peak_paths_SS.rpt $(PEAK_BUILD)/flow/reports/peak_paths_FF.rpt
+
+$(PEAK_BUILD)/flow/reports/peak_paths_SS.rpt: export PEAK_PATHS_CORNER = slow
+$(PEAK_BUILD)/flow/reports/peak_paths_FF.rpt: export PEAK_PATHS_CORNER = fast
+$(PEAK_BUILD)/flow/reports/peak_paths_%.rpt: $(PEAK_BUILD)/handoff/ilkrx_%.lib eco/peak_paths.tcl
+	$(call peak_run,eco/peak_paths.tcl,peak_paths_$*)
+
+peak: $(PEAK_VIEWS) $(PEAK_REPORTS)
 
 PEAK_SIGNOFF := signoff run signoff/ilkrx_eco.toml -j $(THREADS)
 PEAK_CHECK   := $(MAKE) --no-print-directory -C $(PEAK_TREE)
@@ -112,7 +120,7 @@ PEAK_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(corner)=build/handoff/ilkr
 
 # Sign-off of release 1.1 with its own configuration, and every own check
 # in the copy, on the ECO's database and views
-signoff-peak: $(PEAK_VIEWS)
+signoff-peak: $(PEAK_VIEWS) $(PEAK_REPORTS)
 	@status=0; \
 	$(PEAK_SIGNOFF) --record || status=1; \
 	$(PEAK_CHECK) check-reset XCHECK_NETLIST=build/flow/final.v || status=1; \
@@ -128,7 +136,7 @@ signoff-peak: $(PEAK_VIEWS)
 	$(PEAK_CHECK) check-peak-mutants || status=1; \
 	exit $$status
 
-$(eval $(call stamp_rule,pass_peak,$(PEAK_VIEWS) $(PEAK_SOURCES) $(wildcard signoff/*)))
+$(eval $(call stamp_rule,pass_peak,$(PEAK_VIEWS) $(PEAK_REPORTS) $(PEAK_SOURCES) $(wildcard signoff/*)))
 build/passes/peak.status: build/stamps/pass_peak
 	@mkdir -p build/passes
 	status=0; $(MAKE) --no-print-directory signoff-peak || status=$$?; \
@@ -141,3 +149,7 @@ PEAK_ONLY ?=
 
 check-peak-mutants:
 	$(PYTHON) eco/peak_mutants.py build/checks/peak_mutants $(if $(PEAK_ONLY),--only $(PEAK_ONLY))
+
+# The patched RTL and bench alone, for continuous integration
+bench-peak: $(PEAK_TREE)/tree.done
+	signoff run signoff/ilkrx_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_peak

@@ -10,7 +10,7 @@
 PEAK_TREE    := build/eco/tree
 PEAK_BUILD   := build/eco/build
 PEAK_PATCH   := eco/buffer_peak.patch
-PEAK_SOURCES := $(shell find rtl tb checks flow eco -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort) \
+PEAK_SOURCES := $(shell find rtl tb checks flow eco signoff tests -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort) \
                 Makefile design.json
 PEAK_RELEASE := build/flow/final.odb build/flow/floorplan.odb build/flow/place.odb build/flow/cts.odb \
                 build/flow/route.odb build/flow/scan_chains.txt build/handoff/ilkrx_SS.spef \

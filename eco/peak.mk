@@ -47,9 +47,9 @@ define peak_run
 endef
 
 # The released files are made by release 1.0.1's own passes, which set ECO=1
-# for its final stage, so the ECO waits for the last of them and hashes the
-# files without remaking them here.
-build/stamps/peak: FORCE | build/passes/eco.status $(PEAK_BUILD)/flow/cone.tcl
+# for its final stage, so they are hashed here and never remade. The ECO's
+# pass below waits for release 1.0.1's last pass.
+build/stamps/peak: FORCE | $(PEAK_BUILD)/flow/cone.tcl
 	@$(STAMP) $@ -- $(PEAK_RELEASE) $(PEAK_BUILD)/flow/cone.tcl eco/peak.tcl eco/settings.tcl \
 	  flow/constraints/ilkrx_func.sdc $(FLOW_LIB)
 
@@ -137,7 +137,7 @@ signoff-peak: $(PEAK_VIEWS) $(PEAK_REPORTS)
 	exit $$status
 
 $(eval $(call stamp_rule,pass_peak,$(PEAK_VIEWS) $(PEAK_REPORTS) $(PEAK_SOURCES) $(wildcard signoff/*)))
-build/passes/peak.status: build/stamps/pass_peak
+build/passes/peak.status: build/passes/eco.status build/stamps/pass_peak
 	@mkdir -p build/passes
 	status=0; $(MAKE) --no-print-directory signoff-peak || status=$$?; \
 	echo "exit $$status" > $@; \

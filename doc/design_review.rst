@@ -12,8 +12,9 @@ was worked through the plan, with its severity, the fix now in the
 specification (or the reason for none) and the testbench run or flow run that
 covers it. Findings DR-18 to DR-23 came up while the specification, the
 models and the units were written, DR-24 and DR-25 in the flow runs R10
-and R11, and DR-26 and DR-27 before release 1.0.1, which settles them.
-Testbench runs are named by their ``+test=`` argument.
+and R11, DR-26 and DR-27 before release 1.0.1, which settles them, and DR-28 to
+DR-34 with the ``BUFFER_PEAK`` ECO of release 1.1 (section 2). Testbench
+runs are named by their ``+test=`` argument.
 
 1 Findings
 ==========
@@ -125,4 +126,46 @@ The findings are listed in the following table.
           was no longer unknown when the check began                    that reset
           sampling after reset, and it held 0 in reset
           where the datasheet gives 1
+   =====  ==================================================  ========  ===================================================  ==========================
+
+2 Hazards of the BUFFER_PEAK ECO
+================================
+
+Release 1.1 adds the ``BUFFER_PEAK`` register as a functional ECO on the
+routed database of release 1.0.1. Its hazards were worked through the
+patch, the ECO script and run R19, and are listed in the following table.
+
+.. table:: Hazards of the ECO
+
+   =====  ==================================================  ========  ===================================================  ==========================
+   No.    Failing case                                        Severity  Fix                                                  Covered by
+   =====  ==================================================  ========  ===================================================  ==========================
+   DR-28  A register whose next state the patch changes but   Serious   The script takes as changed every new register and   ``signoff`` equiv against
+          whose cone is not copied keeps the release's                  every register whose new cone reads one, copies      the patched netlist, rtl
+          logic, so the layout no longer matches the                    their whole cones and sweeps the logic left          and gatesim, run R19
+          patched RTL. Eight read data bits change with the             driving nothing
+          new read entry, not only the nine new flops
+   DR-29  A new flop hung on a leaf net behind a clock gate   Serious   Only leaf nets whose tree reaches ``clk`` through    ``signoff`` clocks and
+          stops following the occupancy while the gate is               buffers alone are taken, each with at most two       gatesim, bench run
+          closed, and misses a peak                                     flops above the tree's cluster size                  ``overflow`` on the ECO
+                                                                                                                             netlist
+   DR-30  A clear and a new peak in one cycle: a clear that   Minor     The clear loads the occupancy of that cycle, as the  ``registers`` (a clear
+          loads 0 reads low until the next rise                         datasheet gives                                      inside a rising stream)
+   DR-31  The peak follows the occupancy register through     Serious   Hold repair of the ECO at every corner before        ``signoff`` slack, run R19
+          an 8-bit comparison only, so the path is short,               routing, then sign-off at FF on the extracted
+          while the new flops sit on other leaf nets than               layout
+          the occupancy register
+   DR-32  Nine flops spliced into a chain between two         Serious   The new flops join the nearest link of ``clk``       Own scan shift check,
+          ``pclk`` flops, or wired out of order, break the              flops, in the order of a nearest-neighbour walk,     16 of 16 chains, run R19
+          shift                                                         and the scan order view is written from the new
+                                                                        chain
+   DR-33  Routing the changed nets on the kept wiring left    Serious   Routing in rounds of their own sessions: each        ``signoff`` routing and
+          366 shorts and spacing errors that the router did             round after the first unroutes every net that the    drc, rule report, run R19
+          not clear, and its late iterations tore up kept               last round's violations name and stops after 20
+          wiring (2 violations at the 21st iteration, 191               iterations
+          at the 64th)
+   DR-34  A patch that reaches a register through a cone      Minor     The bench checks a clear with bit 7 only against     Own mutation check of the
+          that the bench never exercises leaves a mutant                the counters and one without it against the peak,    new logic, 54 of 54
+          alive                                                         a full buffer for bit 7, and the first read after    caught; planted fault
+                                                                        each reset                                           ``peak_bench_release``
    =====  ==================================================  ========  ===================================================  ==========================

@@ -13,8 +13,7 @@ PEAK_PATCH   := eco/buffer_peak.patch
 PEAK_SOURCES := $(shell find rtl tb checks flow eco signoff tests -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort) \
                 Makefile design.json
 PEAK_RELEASE := build/flow/final.odb build/flow/floorplan.odb build/flow/place.odb build/flow/cts.odb \
-                build/flow/route.odb build/flow/scan_chains.txt build/handoff/ilkrx_SS.spef \
-                build/handoff/ilkrx_FF.spef build/rules/ilkrx_rules.tcl
+                build/flow/route.odb build/flow/scan_chains.txt build/rules/ilkrx_rules.tcl
 
 $(eval $(call stamp_rule,peak_tree,$(PEAK_SOURCES)))
 $(PEAK_TREE)/tree.done: build/stamps/peak_tree
@@ -58,8 +57,6 @@ $(PEAK_BUILD)/flow/peak_placed.odb: build/stamps/peak | $(PEAK_TREE)/tree.done
 	for stage in floorplan place cts route; do \
 	  ln -sfn ../../../flow/$$stage.odb $(PEAK_BUILD)/flow/$$stage.odb; \
 	done
-	ln -sfn ../../../handoff/ilkrx_SS.spef $(PEAK_BUILD)/flow/release_SS.spef
-	ln -sfn ../../../handoff/ilkrx_FF.spef $(PEAK_BUILD)/flow/release_FF.spef
 	cp build/flow/scan_chains.txt $(PEAK_BUILD)/flow/release_scan_chains.txt
 	cp build/rules/ilkrx_rules.tcl $(PEAK_BUILD)/rules/ilkrx_rules.tcl
 	$(call peak_run,eco/peak.tcl,peak)

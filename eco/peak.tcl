@@ -461,19 +461,14 @@ proc changed_nets {} {
   return $changed
 }
 
-# Nets whose pins changed take the placement estimate, the rest the
-# released block's own extraction.
+# Every net takes the placement estimate for the repair, as in the released
+# flow's repair after placement. With the released extraction read for the
+# nets that kept their pins, the new nets had no wire load at all: a copied
+# gate 138 um from the register that it reads looked 360 ps faster than
+# estimated, and sign-off found 351 slew misses and -275 ps of setup.
 set changed [changed_nets]
 puts "eco: [llength $changed] nets changed by the patch"
 estimate_parasitics -placement
-foreach {corner process} {slow SS fast FF} {
-  set spef build/flow/release_$process.spef
-  set copy build/flow/kept_$process.spef
-  exec python3 flow/lib/spef_drop.py $spef $copy {*}[lmap net $changed { $net getName }] > $dir/peak.spef_drop.log
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $copy] 1]
-  read_spef -corner $corner $copy
-  sta::set_path_divider /
-}
 write_corner_timing peak_patched
 
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

@@ -13,6 +13,9 @@ set block_input [expr {$round == 1 ? "peak_placed" : "peak_route[expr {$round - 
 
 open_stage $block_input
 set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 source $rules_tcl
 set block [ord::get_db_block]
 
@@ -42,6 +45,10 @@ if {$round == 1} {
   }
   close $report
 
+  # A net whose wiring is taken off needs a new guide, so each is touched
+  # inside an incremental global route. The first trial routed them from no
+  # guide and left 195 of them open, without a router violation.
+  global_route -start_incremental
   foreach name [dict keys $named] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -54,8 +61,12 @@ if {$round == 1} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
     lappend unrouted $name
   }
+  global_route -end_incremental
   puts "eco: [dict size $named] nets in the last round's violations, [llength $unrouted] unrouted"
 }
 
@@ -64,6 +75,24 @@ detailed_route \
   -droute_end_iter $iterations \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
+
+# Nets of two pins or more left with no wiring count as violations
+set unwired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired]} {
+  puts "eco: [llength $unwired] nets without wiring: [lrange $unwired 0 9]"
+  set report [open $dir/peak_route$round.drc.rpt a]
+  foreach name $unwired {
+    puts $report "violation type: No wiring\n\tsrcs: net:$name"
+  }
+  close $report
+  incr violations [llength $unwired]
+}
 check_antennas -report_file $dir/peak_route$round.antenna.rpt
 save_stage peak_route$round
 

@@ -5,7 +5,7 @@
 # The patch goes into a copy of the tree, which then builds and checks the
 # ECO with the released scripts. The copy's build folder is a link to one
 # beside it, so that a fresh copy keeps the ECO's build.
-.PHONY: peak signoff-peak check-peak-mutants bench-peak
+.PHONY: peak signoff-peak check-peak-mutants bench-peak peak-frozen
 
 PEAK_TREE    := build/eco/tree
 PEAK_BUILD   := build/eco/build
@@ -62,25 +62,41 @@ $(PEAK_BUILD)/flow/peak_placed.odb: build/stamps/peak | $(PEAK_TREE)/tree.done
 	$(call peak_run,eco/peak.tcl,peak)
 
 # Routing rounds, each in a session of its own, until one leaves no
-# violation, four at most
+# violation, four at most: peak_rounds INPUT, NAME, OUTPUT
 PEAK_ROUTE_ROUNDS := 1 2 3 4
 
-$(eval $(call stamp_rule,peak_route,$(PEAK_BUILD)/flow/peak_placed.odb eco/peak_route.tcl eco/settings.tcl \
-  $(FLOW_LIB)))
-$(PEAK_BUILD)/flow/peak.odb: build/stamps/peak_route
-	rm -f $(PEAK_BUILD)/flow/peak_route*.odb $(PEAK_BUILD)/flow/reports/peak_route*
+define peak_rounds
+	rm -f $(PEAK_BUILD)/flow/$(2)*.odb $(PEAK_BUILD)/flow/reports/$(2)*
 	@for round in $(PEAK_ROUTE_ROUNDS); do \
-	  echo "openroad eco/peak_route.tcl > $(PEAK_BUILD)/flow/peak_route$$round.log"; \
-	  (cd $(PEAK_TREE) && PEAK_ROUTE_ROUND=$$round /usr/bin/time -f "peak_route$$round: %e s" \
-	    -o build/flow/peak_route$$round.time $(OPENROAD) eco/peak_route.tcl \
-	    > build/flow/peak_route$$round.log 2>&1) \
-	    || { tail -n 30 $(PEAK_BUILD)/flow/peak_route$$round.log; exit 1; }; \
-	  cat $(PEAK_BUILD)/flow/peak_route$$round.time; \
-	  count=$$(cat $(PEAK_BUILD)/flow/reports/peak_route$$round.drc.count); \
-	  echo "round $$round: $$count router violations"; \
-	  if [ "$$count" = 0 ]; then cp $(PEAK_BUILD)/flow/peak_route$$round.odb $@; exit 0; fi; \
+	  echo "openroad eco/peak_route.tcl > $(PEAK_BUILD)/flow/$(2)$$round.log"; \
+	  (cd $(PEAK_TREE) && PEAK_ROUTE_INPUT=$(1) PEAK_ROUTE_NAME=$(2) PEAK_ROUTE_ROUND=$$round \
+	    /usr/bin/time -f "$(2)$$round: %e s" -o build/flow/$(2)$$round.time $(OPENROAD) eco/peak_route.tcl \
+	    > build/flow/$(2)$$round.log 2>&1) \
+	    || { tail -n 30 $(PEAK_BUILD)/flow/$(2)$$round.log; exit 1; }; \
+	  cat $(PEAK_BUILD)/flow/$(2)$$round.time; \
+	  count=$$(cat $(PEAK_BUILD)/flow/reports/$(2)$$round.drc.count); \
+	  echo "$(2) round $$round: $$count router violations"; \
+	  if [ "$$count" = 0 ]; then cp $(PEAK_BUILD)/flow/$(2)$$round.odb $(3); exit 0; fi; \
 	done; \
 	exit 1
+endef
+
+# The changed nets are routed, timing is repaired on the routed block's own
+# extraction, and the nets that the repair changed are routed again.
+$(eval $(call stamp_rule,peak_route,$(PEAK_BUILD)/flow/peak_placed.odb eco/peak_route.tcl eco/settings.tcl \
+  $(FLOW_LIB)))
+$(PEAK_BUILD)/flow/peak_routed.odb: build/stamps/peak_route
+	$(call peak_rounds,peak_placed,peak_route,$@)
+
+$(eval $(call stamp_rule,peak_repair,$(PEAK_BUILD)/flow/peak_routed.odb eco/peak_repair.tcl eco/settings.tcl \
+  flow/constraints/ilkrx_func.sdc $(FLOW_LIB)))
+$(PEAK_BUILD)/flow/peak_repaired.odb: build/stamps/peak_repair
+	$(call peak_run,eco/peak_repair.tcl,peak_repair)
+
+$(eval $(call stamp_rule,peak_reroute,$(PEAK_BUILD)/flow/peak_repaired.odb eco/peak_route.tcl eco/settings.tcl \
+  $(FLOW_LIB)))
+$(PEAK_BUILD)/flow/peak.odb: build/stamps/peak_reroute
+	$(call peak_rounds,peak_repaired,peak_reroute,$@)
 
 $(PEAK_BUILD)/flow/final.odb: export FLOW_INPUT := peak
 $(PEAK_BUILD)/flow/final.odb: $(PEAK_BUILD)/flow/peak.odb
@@ -131,6 +147,7 @@ signoff-peak: $(PEAK_VIEWS) $(PEAK_REPORTS)
 	$(PEAK_CHECK) check-scan SCAN_DB=build/flow/final.odb || status=1; \
 	$(PEAK_CHECK) check-views || status=1; \
 	$(PEAK_CHECK) check-peak-mutants || status=1; \
+	$(PYTHON) eco/frozen.py $(PEAK_BUILD)/flow/reports/peak_removed_cells.txt eco/frozen.toml --check || status=1; \
 	exit $$status
 
 $(eval $(call stamp_rule,pass_peak,$(PEAK_VIEWS) $(PEAK_REPORTS) $(PEAK_SOURCES) $(wildcard signoff/*)))
@@ -150,3 +167,8 @@ check-peak-mutants:
 # The patched RTL and bench alone, for continuous integration
 bench-peak: $(PEAK_TREE)/tree.done
 	signoff run signoff/ilkrx_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_peak
+
+# After a change of the ECO, the frozen table is written again from its
+# list of swept cells and committed
+peak-frozen:
+	$(PYTHON) eco/frozen.py $(PEAK_BUILD)/flow/reports/peak_removed_cells.txt eco/frozen.toml

@@ -443,9 +443,13 @@ dict for {chain names} $chains {
 close $handle
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Changed nets
 # ----------------------------------------------------------------------------
 
+# Timing is repaired once the block is routed, on its own extraction. Before
+# routing, the released extraction gave the new nets no wire load, and the
+# placement estimate of every net gave 1.9 ns of hold misses at FF on paths
+# that the release had met.
 proc changed_nets {} {
   global pins_before
   set changed {}
@@ -460,37 +464,6 @@ proc changed_nets {} {
   }
   return $changed
 }
-
-# Every net takes the placement estimate for the repair, as in the released
-# flow's repair after placement. With the released extraction read for the
-# nets that kept their pins, the new nets had no wire load at all: a copied
-# gate 138 um from the register that it reads looked 360 ps faster than
-# estimated, and sign-off found 351 slew misses and -275 ps of setup.
-set changed [changed_nets]
-puts "eco: [llength $changed] nets changed by the patch"
-estimate_parasitics -placement
-write_corner_timing peak_patched
-
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $repair_dont_use
-set instances_before [llength [$block getInsts]]
-repair_design
-repair_timing -setup -setup_margin $peak_setup_margin -verbose
-repair_timing -hold -hold_margin $peak_hold_margin -verbose
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
-    dict set is_new [$inst getName] 1
-    lappend added $inst
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    dict set is_new $name 1
-  }
-}
-legalize_new
-write_corner_timing peak_repaired
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
@@ -529,6 +502,9 @@ save_stage peak_placed
 
 set handle [open $dir/peak_changed_nets.txt w]
 puts $handle [join [lsort [lmap net $changed { $net getName }]] "\n"]
+close $handle
+set handle [open $dir/peak_new_cells.txt w]
+puts $handle [join [lsort [dict keys $is_new]] "\n"]
 close $handle
 set handle [open $dir/peak_removed_cells.txt w]
 puts $handle [join [lsort $removed] "\n"]

@@ -7,9 +7,11 @@ source flow/lib/clock_guides.tcl
 source flow/ilkrx/setup.tcl
 source eco/settings.tcl
 
+# Rounds of one routing, each saved as NAME1, NAME2 and so on
 set round $::env(PEAK_ROUTE_ROUND)
+set routing $::env(PEAK_ROUTE_NAME)
 set dir build/flow/reports
-set block_input [expr {$round == 1 ? "peak_placed" : "peak_route[expr {$round - 1}]"}]
+set block_input [expr {$round == 1 ? $::env(PEAK_ROUTE_INPUT) : "$routing[expr {$round - 1}]"}]
 
 open_stage $block_input
 set_routing_layers -signal $signal_layers
@@ -31,7 +33,7 @@ set unrouted {}
 if {$round == 1} {
   set iterations $peak_first_round_iterations
 } else {
-  set report [open $dir/peak_route[expr {$round - 1}].drc.rpt]
+  set report [open $dir/$routing[expr {$round - 1}].drc.rpt]
   set named [dict create]
   while {[gets $report line] >= 0} {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
@@ -71,7 +73,7 @@ if {$round == 1} {
 }
 
 detailed_route \
-  -output_drc $dir/peak_route$round.drc.rpt \
+  -output_drc $dir/$routing$round.drc.rpt \
   -droute_end_iter $iterations \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
@@ -86,20 +88,20 @@ foreach net [$block getNets] {
 }
 if {[llength $unwired]} {
   puts "eco: [llength $unwired] nets without wiring: [lrange $unwired 0 9]"
-  set report [open $dir/peak_route$round.drc.rpt a]
+  set report [open $dir/$routing$round.drc.rpt a]
   foreach name $unwired {
     puts $report "violation type: No wiring\n\tsrcs: net:$name"
   }
   close $report
   incr violations [llength $unwired]
 }
-check_antennas -report_file $dir/peak_route$round.antenna.rpt
-save_stage peak_route$round
+check_antennas -report_file $dir/$routing$round.antenna.rpt
+save_stage $routing$round
 
-set handle [open $dir/peak_route$round.unrouted.txt w]
+set handle [open $dir/$routing$round.unrouted.txt w]
 puts $handle [join [lsort $unrouted] "\n"]
 close $handle
-set handle [open $dir/peak_route$round.drc.count w]
+set handle [open $dir/$routing$round.drc.count w]
 puts $handle $violations
 close $handle
 puts "eco: round $round, [llength $unrouted] nets unrouted, $violations router violations"

@@ -10,9 +10,11 @@ set scan_link_reach    40.0
 # cluster size
 set peak_leaf_extra_sinks 2
 
-# Repair of the new paths, with the margins of the released ECO stage
-set peak_setup_margin  10
-set peak_hold_margin   0
+# Repair on the routed block's extraction. Cells of the release stay as
+# they are, so these margins reach the release's own paths only through
+# buffers on their nets.
+set peak_setup_margin  5
+set peak_hold_margin   5
 
 # Iterations of the first routing round, which ends once the violations
 # left are those on the kept wiring around the new cells, and of each later

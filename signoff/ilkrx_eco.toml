@@ -2,7 +2,7 @@
 # ilkrx_eco.toml -- sign-off of release 1.1, the BUFFER_PEAK ECO
 # ============================================================================
 
-include  = "signoff/ilkrx.limits.toml"
+include  = ["signoff/ilkrx.limits.toml", "eco/frozen.toml"]
 name     = "ilkrx-eco"
 design   = "eco/design.json"
 patience = 4
@@ -15,14 +15,8 @@ synth = "build/eco/build/synth/ilkrx.v"
 odb   = "build/eco/build/flow/final.odb"
 gds   = "build/eco/build/flow/final.gds"
 
-# ----------------------------------------------------------------------------
-# Frozen layout of release 1.0.1
-# ----------------------------------------------------------------------------
-[frozen]
-start  = "build/flow/final.odb"
-keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.buffer_peak*", "u_regs.read_peak_reg"]
-reason = "the nine BUFFER_PEAK flops are new sinks of the clock tree, each on the nearest ungated leaf net of clk"
+# The frozen table of release 1.0.1's layout, with the cells that the ECO
+# swept, is written by eco/frozen.py into eco/frozen.toml.
 
 # ----------------------------------------------------------------------------
 # Modes

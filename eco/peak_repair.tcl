@@ -1,0 +1,125 @@
+# ============================================================================
+# peak_repair.tcl -- timing repair of the routed BUFFER_PEAK ECO
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/report.tcl
+source flow/lib/corners.tcl
+source flow/lib/extract.tcl
+source flow/ilkrx/setup.tcl
+source eco/settings.tcl
+
+open_stage peak_routed
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source $rules_tcl
+
+set block [ord::get_db_block]
+set dir build/flow/reports
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+extract_kit_parasitics build/flow/peak_routed.spef {slow fast}
+write_corner_timing peak_routed
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]]
+}
+
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Cells of the release are neither resized nor removed, so that none of them
+# moves. The copied cones and the nets of the release may take buffers.
+set new_cells [dict create]
+set handle [open $dir/peak_new_cells.txt]
+foreach name [split [string trim [read $handle]] "\n"] {
+  dict set new_cells $name 1
+}
+close $handle
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+
+global_route -start_incremental
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $repair_dont_use
+repair_design
+repair_timing -setup -setup_margin $peak_setup_margin -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $peak_hold_margin -verbose
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
+# ----------------------------------------------------------------------------
+# Legalization and guides
+# ----------------------------------------------------------------------------
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    dict set placed $name 1
+  }
+}
+set locked {}
+source $rules_tcl
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $placed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend changed $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $dir/peak_repair.congestion.rpt
+
+filler_placement [concat $decap_masters $filler_masters]
+global_connect
+save_stage peak_repaired
+
+set handle [open $dir/peak_repair_cells.txt w]
+puts $handle [join [lsort [dict keys $placed]] "\n"]
+close $handle
+set handle [open $dir/peak_repair_nets.txt w]
+puts $handle [join [lsort $changed] "\n"]
+close $handle
+puts "eco: repair placed [dict size $placed] cells and changed [llength $changed] nets"

@@ -38,7 +38,31 @@ proc is_physical {inst} {
   return [expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}}]
 }
 
+# Cells that drive nothing in the release, such as the tree's dummy loads,
+# are left out of the sweep below.
+proc drives_nothing {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 0
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
 remove_fillers
+set idle_before [dict create]
+foreach inst [$block getInsts] {
+  if {[drives_nothing $inst]} {
+    dict set idle_before [$inst getName] 1
+  }
+}
+puts "eco: [dict size $idle_before] cells drive nothing in the release"
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -149,26 +173,15 @@ while {$sweep} {
   set sweep 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[is_physical $inst] || [$master isBlock] || [$inst isDoNotTouch]} {
+    if {[is_physical $inst] || [$master isBlock] || [$inst isDoNotTouch]
+        || [dict exists $idle_before [$inst getName]]} {
       continue
     }
     if {[string match SDF* [$master getName]] || [string match DLL* [$master getName]]
         || [string match ICG* [$master getName]]} {
       continue
     }
-    set used 0
-    set outputs 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      incr outputs
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-        set used 1
-      }
-    }
-    if {$outputs == 0 || $used} {
+    if {![drives_nothing $inst]} {
       continue
     }
     set nets [lmap iterm [$inst getITerms] { $iterm getNet }]

@@ -743,302 +743,6 @@ except = [
   "_72790_",
   "_72791_",
   "_72792_",
-  "clkload0",
-  "clkload1",
-  "clkload10",
-  "clkload100",
-  "clkload101",
-  "clkload102",
-  "clkload103",
-  "clkload104",
-  "clkload105",
-  "clkload106",
-  "clkload107",
-  "clkload108",
-  "clkload109",
-  "clkload11",
-  "clkload110",
-  "clkload111",
-  "clkload112",
-  "clkload113",
-  "clkload114",
-  "clkload115",
-  "clkload116",
-  "clkload117",
-  "clkload118",
-  "clkload119",
-  "clkload12",
-  "clkload120",
-  "clkload121",
-  "clkload122",
-  "clkload123",
-  "clkload124",
-  "clkload125",
-  "clkload126",
-  "clkload127",
-  "clkload128",
-  "clkload129",
-  "clkload13",
-  "clkload130",
-  "clkload131",
-  "clkload132",
-  "clkload133",
-  "clkload134",
-  "clkload135",
-  "clkload136",
-  "clkload137",
-  "clkload138",
-  "clkload139",
-  "clkload14",
-  "clkload140",
-  "clkload141",
-  "clkload142",
-  "clkload143",
-  "clkload144",
-  "clkload145",
-  "clkload146",
-  "clkload147",
-  "clkload148",
-  "clkload149",
-  "clkload15",
-  "clkload150",
-  "clkload151",
-  "clkload152",
-  "clkload153",
-  "clkload154",
-  "clkload155",
-  "clkload156",
-  "clkload157",
-  "clkload158",
-  "clkload159",
-  "clkload16",
-  "clkload160",
-  "clkload161",
-  "clkload162",
-  "clkload163",
-  "clkload164",
-  "clkload165",
-  "clkload166",
-  "clkload167",
-  "clkload168",
-  "clkload169",
-  "clkload17",
-  "clkload170",
-  "clkload171",
-  "clkload172",
-  "clkload173",
-  "clkload174",
-  "clkload175",
-  "clkload176",
-  "clkload177",
-  "clkload178",
-  "clkload179",
-  "clkload18",
-  "clkload180",
-  "clkload181",
-  "clkload182",
-  "clkload183",
-  "clkload184",
-  "clkload185",
-  "clkload186",
-  "clkload187",
-  "clkload188",
-  "clkload189",
-  "clkload19",
-  "clkload190",
-  "clkload191",
-  "clkload192",
-  "clkload193",
-  "clkload194",
-  "clkload195",
-  "clkload196",
-  "clkload197",
-  "clkload198",
-  "clkload199",
-  "clkload2",
-  "clkload20",
-  "clkload200",
-  "clkload201",
-  "clkload202",
-  "clkload203",
-  "clkload204",
-  "clkload205",
-  "clkload206",
-  "clkload207",
-  "clkload208",
-  "clkload209",
-  "clkload21",
-  "clkload210",
-  "clkload211",
-  "clkload212",
-  "clkload213",
-  "clkload214",
-  "clkload215",
-  "clkload216",
-  "clkload217",
-  "clkload218",
-  "clkload219",
-  "clkload22",
-  "clkload220",
-  "clkload221",
-  "clkload222",
-  "clkload223",
-  "clkload224",
-  "clkload225",
-  "clkload226",
-  "clkload227",
-  "clkload228",
-  "clkload229",
-  "clkload23",
-  "clkload230",
-  "clkload231",
-  "clkload232",
-  "clkload233",
-  "clkload234",
-  "clkload235",
-  "clkload236",
-  "clkload237",
-  "clkload238",
-  "clkload239",
-  "clkload24",
-  "clkload240",
-  "clkload241",
-  "clkload242",
-  "clkload243",
-  "clkload244",
-  "clkload245",
-  "clkload246",
-  "clkload247",
-  "clkload248",
-  "clkload249",
-  "clkload25",
-  "clkload250",
-  "clkload251",
-  "clkload252",
-  "clkload253",
-  "clkload254",
-  "clkload255",
-  "clkload256",
-  "clkload257",
-  "clkload258",
-  "clkload259",
-  "clkload26",
-  "clkload260",
-  "clkload261",
-  "clkload262",
-  "clkload263",
-  "clkload264",
-  "clkload265",
-  "clkload266",
-  "clkload267",
-  "clkload268",
-  "clkload269",
-  "clkload27",
-  "clkload270",
-  "clkload271",
-  "clkload272",
-  "clkload273",
-  "clkload274",
-  "clkload275",
-  "clkload276",
-  "clkload277",
-  "clkload278",
-  "clkload279",
-  "clkload28",
-  "clkload280",
-  "clkload281",
-  "clkload282",
-  "clkload283",
-  "clkload284",
-  "clkload285",
-  "clkload286",
-  "clkload287",
-  "clkload288",
-  "clkload289",
-  "clkload29",
-  "clkload290",
-  "clkload291",
-  "clkload292",
-  "clkload293",
-  "clkload294",
-  "clkload295",
-  "clkload3",
-  "clkload30",
-  "clkload31",
-  "clkload32",
-  "clkload33",
-  "clkload34",
-  "clkload35",
-  "clkload36",
-  "clkload37",
-  "clkload38",
-  "clkload39",
-  "clkload4",
-  "clkload40",
-  "clkload41",
-  "clkload42",
-  "clkload43",
-  "clkload44",
-  "clkload45",
-  "clkload46",
-  "clkload47",
-  "clkload48",
-  "clkload49",
-  "clkload5",
-  "clkload50",
-  "clkload51",
-  "clkload52",
-  "clkload53",
-  "clkload54",
-  "clkload55",
-  "clkload56",
-  "clkload57",
-  "clkload58",
-  "clkload59",
-  "clkload6",
-  "clkload60",
-  "clkload61",
-  "clkload62",
-  "clkload63",
-  "clkload64",
-  "clkload65",
-  "clkload66",
-  "clkload67",
-  "clkload68",
-  "clkload69",
-  "clkload7",
-  "clkload70",
-  "clkload71",
-  "clkload72",
-  "clkload73",
-  "clkload74",
-  "clkload75",
-  "clkload76",
-  "clkload77",
-  "clkload78",
-  "clkload79",
-  "clkload8",
-  "clkload80",
-  "clkload81",
-  "clkload82",
-  "clkload83",
-  "clkload84",
-  "clkload85",
-  "clkload86",
-  "clkload87",
-  "clkload88",
-  "clkload89",
-  "clkload9",
-  "clkload90",
-  "clkload91",
-  "clkload92",
-  "clkload93",
-  "clkload94",
-  "clkload95",
-  "clkload96",
-  "clkload97",
-  "clkload98",
-  "clkload99",
   "load_slew9971",
   "place3257",
   "place3273",

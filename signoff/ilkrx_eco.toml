@@ -99,3 +99,26 @@ name    = "peak_bench_release"
 build   = "cp tb/ilkrx_tb.sv tb/ilkrx_tb_pkg.sv build/eco/tree/tb/"
 command = "make --no-print-directory -C build/eco/tree check-peak-mutants PEAK_ONLY=clear_stuck0,reset_lost,compare_stuck1"
 says    = "SURVIVORS"
+
+# ----------------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------------
+# Bounds from the size of the patch as synthesized (run R19, section 2): the
+# fan-in cones of the 17 changed registers hold 9 flops, 945 gates and 803
+# buffers (1,757 cells), read 542 nets of the release and drive 1,757 nets.
+# Cells added: at most the synthesized patch, since the repair of the
+# placed block replaces the buffers that the copy leaves out.
+[[goal]]
+figure = "cells_added"
+max = 1757
+
+# No cell of the release moves.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Nets routed again: the nets that the patch drives and reads (2,299), and
+# as many again for kept nets that the router has to move aside.
+[[goal]]
+figure = "nets_rerouted"
+max = 4598

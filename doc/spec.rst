@@ -533,3 +533,70 @@ runs called for (the register read split over two cycles). Coverage
 integration with the testbench and the mutant check. A later RTL change needs
 a reason from a report, a review finding or a failing test, and names it in
 its commit.
+
+11 Release 1.1: buffer high-water mark
+======================================
+
+Release 1.1 adds the ``BUFFER_PEAK`` register (interface datasheet, section
+7.2) as a functional ECO on the routed database of release 1.0.1. The RTL,
+constraints and flow scripts of release 1.0.1 are unchanged. The change is
+a patch in ``eco/`` that make applies to a copy of the tree, and the ECO
+scripts in ``eco/`` work on release 1.0.1's final database.
+
+11.1 Logic
+----------
+
+``ilkrx_regs`` holds the new logic. ``buffer_peak`` (8 flops) loads the
+occupancy register of ``ilkrx_buffer_control`` when the occupancy is greater
+than the held value or when a ``COUNT_CLEAR`` write has bit 7 set. The clear
+is decoded from the access registers of the bridge, as the counters' clears
+are. ``read_peak`` is a read select registered in the cycle of the request,
+like the other selects, and the read multiplexer takes ``buffer_peak`` into
+bits 7:0 of the read data a cycle later.
+
+The patched RTL synthesizes to 56,133 cells against 55,658. Synthesis is
+flat, so the netlist differs throughout, and only the fan-in cones of the
+registers whose next state changed are copied into the database: the nine
+new flops and the read data flops ``access_rdata[7:0]``, whose cones take the
+new read entry. These cones hold 945 gates and 803 buffers. The gates and
+flops are copied, and the buffers are left to the repair of the routed
+block, which buffers the copied nets for their placed loads. The cells of
+release 1.0.1 that then drive nothing (748) are removed.
+
+11.2 Placement, clock and scan
+------------------------------
+
+Each new cell starts at the mean position of the pins that it connects to
+and is legalized with every cell of release 1.0.1 locked, so none of them
+moves. The new flops are clocked from the nearest leaf net of the released
+tree that reaches ``clk`` through buffers alone, never behind a clock gate,
+with at most two flops above the tree's cluster size of 20 on any leaf. They
+join scan chain 9 between two ``clk`` flops of the register bank, in the
+order of a nearest-neighbour walk, which adds 11.8 um of scan wiring.
+
+11.3 Timing
+-----------
+
+The new paths and their depth are given below. The read path keeps the
+release's split of a register read over two cycles: the select is a
+register, and the peak enters the read multiplexer as one more input of
+bits 7:0, as ``STATUS`` does.
+
+.. table:: Paths of the new logic
+
+   =================================  ==================================================
+   Path                               Logic
+   =================================  ==================================================
+   Occupancy to ``buffer_peak``       8-bit greater-than, the clear, the load multiplexer
+   ``access_*`` to ``buffer_peak``    Address compare and bit 7 of the write data
+   ``buffer_peak`` to read data       Read multiplexer of bits 7:0
+   ``read_peak`` to read data         Read multiplexer of bits 7:0
+   =================================  ==================================================
+
+The logic between flops is no deeper than the release's read path, which
+met 952 ps with 40.8 ps to spare on the flow's extraction of release 1.0.1.
+The copied cones are placed where their inputs lie, across the west half
+of the block, so their nets are longer than synthesis assumed, and the
+repair of the routed block sizes and buffers them. The slack of each path
+on run R19's layout is given in its record.
+

@@ -20,6 +20,8 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 source $rules_tcl
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 
 # The first round routes the changed nets on the kept wiring of the block
 # and stops early, since the router does not take up the kept wires that
@@ -47,10 +49,12 @@ if {$round == 1} {
   }
   close $report
 
-  # A net whose wiring is taken off needs a new guide, so each is touched
-  # inside an incremental global route. The first trial routed them from no
-  # guide and left 195 of them open, without a router violation.
-  global_route -start_incremental
+  # The router routes every net that has a guide, and the release's nets
+  # have none, so an unrouted net of the release gets a guide over the box of
+  # its pins on M1 to M5, widened by two global-routing cells. Without them
+  # the first trial left 195 nets open without a router violation.
+  set gcell [expr {int(0.57 * $dbu)}]
+  set guide_layers [lmap name {M1 M2 M3 M4 M5} { $tech findLayer $name }]
   foreach name [dict keys $named] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -63,12 +67,26 @@ if {$round == 1} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    if {![llength [$net getGuides]]} {
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set x0 [expr {max(0, ([lindex $xs 0] / $gcell - 2) * $gcell)}]
+      set y0 [expr {max(0, ([lindex $ys 0] / $gcell - 2) * $gcell)}]
+      set x1 [expr {([lindex $xs end] / $gcell + 3) * $gcell}]
+      set y1 [expr {([lindex $ys end] / $gcell + 3) * $gcell}]
+      foreach layer $guide_layers via_layer [concat [lrange $guide_layers 1 end] [lindex $guide_layers end-1]] {
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      }
+    }
     lappend unrouted $name
   }
-  global_route -end_incremental
   puts "eco: [dict size $named] nets in the last round's violations, [llength $unrouted] unrouted"
 }
 

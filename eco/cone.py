@@ -55,6 +55,126 @@ def read_netlist(path):
     return cells, ports
 
 
+def expand_buses(cells, directions):
+    """Splits the bus pins of macros into one pin a bit."""
+    for name, (master, pins) in cells.items():
+        for pin, net in list(pins.items()):
+            if f"{pin}[0]" not in directions.get(master, {}):
+                continue
+            del pins[pin]
+            bits = [plain(bit) for bit in net.strip("{} ").split(",")] if net.startswith("{") else None
+            if bits is None:
+                width = len([key for key in directions[master] if key.startswith(pin + "[")])
+                bits = [f"{net}[{bit}]" for bit in reversed(range(width))]
+            for index, bit in enumerate(reversed(bits)):
+                pins[f"{pin}[{index}]"] = bit
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+def write_patched(old_path, out_path, old_cells, old_ports, directions, new_registers, changed, gates, cells,
+                  resolve):
+    """Writes the released netlist with the copied cones in place of the old ones."""
+    lines = open(old_path).read().split("\n")
+    spans = {}
+    current = None
+    for index, line in enumerate(lines):
+        if current is None:
+            match = CELL.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire"):
+                current = plain(match.group(2))
+                spans[current] = [index, None]
+        elif line.strip() == ");":
+            spans[current][1] = index
+            current = None
+
+    def old_net(reference):
+        kind, name, pin = (reference.split(" ", 2) + [None])[:3]
+        if kind == "new":
+            return name
+        if kind == "port":
+            return name.strip("{}")
+        cell = name.strip("{}")
+        net = old_cells.get(cell, (None, {}))[1].get(pin)
+        if net is None:
+            sys.exit(f"cone.py: {cell}/{pin} has no net in the released netlist")
+        return net
+
+    # Logic that drives nothing any more is swept, as in the layout, apart
+    # from cells that drove nothing in the release
+    def loads():
+        count = {}
+        for name, (master, pins) in old_cells.items():
+            for pin, net in pins.items():
+                if directions[master].get(pin) == "INPUT":
+                    count[net] = count.get(net, 0) + 1
+        return count
+
+    def idle(name, count, ports):
+        master, pins = old_cells[name]
+        outputs = [net for pin, net in pins.items() if directions[master].get(pin) == "OUTPUT"]
+        return outputs and all(count.get(net, 0) == 0 and net not in ports for net in outputs)
+
+    expand_buses(old_cells, directions)
+    output_ports = {port for port, kind in old_ports.items() if kind == "output"}
+    count = loads()
+    idle_before = {name for name in old_cells if idle(name, count, output_ports)}
+    # Changed registers take the new next state
+    for reg in changed:
+        if reg in new_registers:
+            continue
+        master, pins = cells[reg]
+        for pin, net in pins.items():
+            if pin == "CLK" or directions[master][pin] != "INPUT":
+                continue
+            target = old_net(resolve(net))
+            old_cells[reg][1][pin] = target
+            start, end = spans[reg]
+            for index in range(start, end):
+                if re.match(rf"^\s*\.{pin}\(", lines[index]):
+                    comma = "," if lines[index].rstrip().endswith(",") else ""
+                    lines[index] = f"    .{pin}({verilog_name(target)}){comma}"
+
+    swept = []
+    while True:
+        count = loads()
+        dead = [name for name, (master, _) in old_cells.items()
+                if name not in idle_before and not is_register(master) and "ASAP7" in master
+                and idle(name, count, output_ports)]
+        if not dead:
+            break
+        for name in dead:
+            swept.append(name)
+            del old_cells[name]
+    removed = set()
+    for name in swept:
+        start, end = spans[name]
+        removed.update(range(start, end + 1))
+
+    # New cells and their nets
+    added = []
+    new_nets = set()
+    for name, master, pins in gates + [(reg, cells[reg][0], cells[reg][1]) for reg in new_registers]:
+        connections = []
+        for pin, net in sorted(pins.items()):
+            reference = resolve(net)
+            target = old_net(reference)
+            if reference.startswith("new "):
+                new_nets.add(target)
+            connections.append(f"    .{pin}({verilog_name(target)})")
+        added.append(f"  {master} {verilog_name(name)} (\n" + ",\n".join(connections) + "\n  );")
+    end_module = max(index for index, line in enumerate(lines) if line.strip() == "endmodule")
+    body = [line for index, line in enumerate(lines[:end_module]) if index not in removed]
+    body += [f"  wire {verilog_name(net)};" for net in sorted(new_nets)]
+    body += added
+    body += lines[end_module:]
+    with open(out_path, "w") as out:
+        out.write("\n".join(body))
+    return swept
+
+
 def read_directions(lef_paths):
     directions = {}
     macro = pin = None
@@ -87,25 +207,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--prefix", default="eco_peak")
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--netlist", help="released netlist with the copied cones, written here")
     args = parser.parse_args()
 
     lefs = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
     directions = read_directions(lefs)
-    old_cells, _ = read_netlist(args.old)
+    old_cells, old_ports = read_netlist(args.old)
     cells, ports = read_netlist(args.new)
 
-    # Macro buses, most significant bit first
-    for name, (master, pins) in cells.items():
-        for pin, net in list(pins.items()):
-            if f"{pin}[0]" not in directions.get(master, {}):
-                continue
-            del pins[pin]
-            bits = [plain(bit) for bit in net.strip("{} ").split(",")] if net.startswith("{") else None
-            if bits is None:
-                width = len([key for key in directions[master] if key.startswith(pin + "[")])
-                bits = [f"{net}[{bit}]" for bit in reversed(range(width))]
-            for index, bit in enumerate(reversed(bits)):
-                pins[f"{pin}[{index}]"] = bit
+    expand_buses(cells, directions)
 
     # Drivers and pin directions
     driver = {}
@@ -232,6 +342,12 @@ def main():
             if net not in net_names:
                 out.write(f"  {{{reference(net)}}}\n")
         out.write("}\n")
+
+    if args.netlist:
+        copied = [(gate_names[gate], cells[gate][0], cells[gate][1]) for gate in sorted(gates, key=lambda name: gate_names[name])]
+        swept = write_patched(args.old, args.netlist, old_cells, old_ports, directions, new_registers, changed,
+                              copied, cells, reference)
+        print(f"cone.py: {args.netlist} written, {len(copied)} gates copied and {len(swept)} cells swept")
 
     print(f"cone.py: {len(new_registers)} new registers, {len(changed) - len(new_registers)} changed registers, "
           f"{len(gates)} gates ({len(buffers)} buffers left out), {len(leaves)} leaf nets")

@@ -30,10 +30,13 @@ $(PEAK_BUILD)/synth/ilkrx.v: build/stamps/peak_synth | $(PEAK_TREE)/tree.done
 	cd $(PEAK_TREE) && SYNTH_FILES="$(RTL)" $(YOSYS) -l build/synth/synth.log -c flow/synth.tcl
 
 $(eval $(call stamp_rule,peak_cone,build/synth/ilkrx.v $(PEAK_BUILD)/synth/ilkrx.v eco/cone.py))
+# The cones go to the layout as a Tcl list, and into the released netlist as
+# the patched netlist that sign-off compares the layout with.
 $(PEAK_BUILD)/flow/cone.tcl: build/stamps/peak_cone
 	$(PYTHON) eco/cone.py --old build/synth/ilkrx.v --new $(PEAK_BUILD)/synth/ilkrx.v \
 	  --lef '/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
-	  --lef /opt/orfs/flow/platforms/asap7/lef/fakeregfile_128x64.lef --tcl $@
+	  --lef /opt/orfs/flow/platforms/asap7/lef/fakeregfile_128x64.lef --tcl $@ \
+	  --netlist $(PEAK_BUILD)/synth/ilkrx_patched.v
 
 # The released databases and views are linked into the copy's build under
 # the names that its scripts read.
@@ -133,7 +136,7 @@ PEAK_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(corner)=build/handoff/ilkr
 
 # Sign-off of release 1.1 with its own configuration, and every own check
 # in the copy, on the ECO's database and views
-signoff-peak: $(PEAK_VIEWS) $(PEAK_REPORTS)
+signoff-peak: $(PEAK_VIEWS) $(PEAK_REPORTS) $(PEAK_BUILD)/flow/cone.tcl
 	@status=0; \
 	$(PEAK_SIGNOFF) --record || status=1; \
 	$(PEAK_CHECK) check-reset XCHECK_NETLIST=build/flow/final.v || status=1; \

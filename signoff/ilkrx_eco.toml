@@ -10,8 +10,12 @@ patience = 4
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
+# The patched netlist is the released synthesized netlist with the fan-in
+# cones of the changed registers taken from the synthesis of the patched RTL,
+# as the layout has them. Against the whole new synthesis, whose ABC run
+# restructures every cone, equivalence left two CRC registers undecided.
 [files]
-synth = "build/eco/build/synth/ilkrx.v"
+synth = "build/eco/build/synth/ilkrx_patched.v"
 odb   = "build/eco/build/flow/final.odb"
 gds   = "build/eco/build/flow/final.gds"
 

@@ -46,31 +46,41 @@ foreach net [$block getNets] {
   }
 }
 
-# Cells of the release are neither resized nor removed, so that none of them
-# moves. The copied cones and the nets of the release may take buffers.
 set new_cells [dict create]
 set handle [open $dir/peak_new_cells.txt]
 foreach name [split [string trim [read $handle]] "\n"] {
   dict set new_cells $name 1
 }
 close $handle
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
 
 global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $repair_dont_use
 repair_design
-repair_timing -setup -setup_margin $peak_setup_margin -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $peak_setup_margin -repair_tns $eco_setup_repair_tns \
+  -max_iterations $eco_setup_repair_moves -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $peak_hold_margin -verbose
-foreach inst $held {
-  $inst setDoNotTouch 0
+write_corner_timing peak_repair
+
+# A cell of the release keeps its place, so one that the repair gave a wider
+# or narrower master takes its own master back. A change of flavour keeps
+# the width and stays. (Held as dont_touch instead, the release's cells
+# stopped repair_design with RSZ-3006 at the first net that one of them
+# loads.)
+set reverted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict exists $new_cells $name]} {
+    continue
+  }
+  set master_before [[ord::get_db] findMaster [dict get $cells_before $name]]
+  if {[$inst getMaster] ne $master_before && [[$inst getMaster] getWidth] != [$master_before getWidth]} {
+    $inst swapMaster $master_before
+    lappend reverted $name
+  }
 }
+puts "eco: [llength $reverted] cells of the release took their own master back"
+write_corner_timing peak_repair_reverted
 
 # ----------------------------------------------------------------------------
 # Legalization and guides
@@ -79,9 +89,14 @@ foreach inst $held {
 set placed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $cells_before $name] || [dict exists $new_cells $name]} {
     dict set placed $name 1
   }
+}
+set positions [dict create]
+dict for {name flag} $placed {
+  set inst [$block findInst $name]
+  dict set positions $name [list [$inst getLocation] [$inst getOrient]]
 }
 set locked {}
 source $rules_tcl
@@ -97,13 +112,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Nets whose pins changed, and every net of a new cell that the repair
+# resized or the legalization moved, are routed again.
+set moved_nets [dict create]
+dict for {name position} $positions {
+  set inst [$block findInst $name]
+  if {$position ne [list [$inst getLocation] [$inst getOrient]]
+      || ([dict exists $cells_before $name] && [dict get $cells_before $name] ne [[$inst getMaster] getName])} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set moved_nets [$net getName] 1
+      }
+    }
+  }
+}
 set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]
+      || [dict exists $moved_nets $name]} {
     lappend changed $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -342,3 +342,42 @@ changed are listed below.
    ``clk`` insertion at TT, FF         230.8, 191.9      231.1, 192.2
    Upper clock tree off M6 and M7      4.774 um          0.000 um
    ==================================  ================  ================
+
+12 Changes in release 1.1
+=========================
+
+Release 1.1 adds the ``BUFFER_PEAK`` register (interface datasheet, section
+7.2) to release 1.0.1 as a functional ECO on its final database (run R19).
+The RTL change is a patch that make applies to a copy of the tree, and the
+layout keeps every cell of release 1.0.1 where it was. The ports, the pin
+order, the outline, the macros, the bands and the supplies are unchanged.
+
+What integration must take again, and what stays, is listed below.
+
+.. table:: Views of release 1.1
+
+   =============================  ==========  ================================================
+   View                           Release 1.1 Reason
+   =============================  ==========  ================================================
+   ``ilkrx.gds``                  Take again  New cells and wiring
+   ``ilkrx.v``                    Take again  New register and its logic, swept cones
+   ``ilkrx_SS.lib`` and so on     Take again  Written from the new netlist and wiring
+   ``ilkrx_SS.spef`` and so on    Take again  Extracted from the new wiring
+   ``ilkrx.scan_chains.txt``      Take again  Chain 9 takes the nine new flops
+   ``ilkrx.rules.rpt``            Take again  Rule report of the ECO's database
+   ``ilkrx.lef``                  Stays       @@LEF
+   Pin order and outline          Stays       The ECO moves no pin and no cell of the release
+   ``ilkrx_func.sdc``,            Stays       The constraints are those of release 1.0.1
+   ``ilkrx_shift.sdc``
+   =============================  ==========  ================================================
+
+The figures that changed are listed below.
+
+.. table:: Figures changed from release 1.0.1
+
+   ==================================  ================  ================
+   Figure                              Release 1.0.1     Release 1.1
+   ==================================  ================  ================
+   @@FIGURES
+   ==================================  ================  ================
+

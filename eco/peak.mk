@@ -65,8 +65,8 @@ $(PEAK_BUILD)/flow/peak_placed.odb: build/stamps/peak | $(PEAK_TREE)/tree.done
 	$(call peak_run,eco/peak.tcl,peak)
 
 # Routing rounds, each in a session of its own, until one leaves no
-# violation, four at most: peak_rounds INPUT, NAME, OUTPUT
-PEAK_ROUTE_ROUNDS := 1 2 3 4
+# violation, six at most: peak_rounds INPUT, NAME, OUTPUT
+PEAK_ROUTE_ROUNDS := 1 2 3 4 5 6
 
 define peak_rounds
 	rm -f $(PEAK_BUILD)/flow/$(2)*.odb $(PEAK_BUILD)/flow/reports/$(2)*

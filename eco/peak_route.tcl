@@ -37,7 +37,12 @@ if {$round == 1} {
 } else {
   set report [open $dir/$routing[expr {$round - 1}].drc.rpt]
   set named [dict create]
+  set boxes {}
   while {[gets $report line] >= 0} {
+    if {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line \
+           -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
       continue
     }
@@ -48,6 +53,30 @@ if {$round == 1} {
     }
   }
   close $report
+
+  # From the third round on, every net with a pin on a cell near a
+  # violation is unrouted too, since a violation that two rounds of its own
+  # nets left in place sits among pins that the kept wiring around it
+  # blocks (one short stayed through four rounds on the first trial).
+  if {$round >= 3} {
+    set reach [expr {int($peak_violation_reach * $dbu)}]
+    foreach box $boxes {
+      lassign [lmap value $box { expr {int($value * $dbu)} }] x0 y0 x1 y1
+      foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMax] < $x0 - $reach || [$cell xMin] > $x1 + $reach
+            || [$cell yMax] < $y0 - $reach || [$cell yMin] > $y1 + $reach} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+            dict set named [$net getName] 1
+          }
+        }
+      }
+    }
+  }
 
   # The router routes every net that has a guide, and the release's nets
   # have none, so an unrouted net of the release gets a guide over the box of

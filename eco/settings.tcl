@@ -21,3 +21,7 @@ set peak_hold_margin   5
 # round
 set peak_first_round_iterations 6
 set peak_later_round_iterations 20
+
+# From the third routing round, nets with a pin on a cell this close to a
+# violation are unrouted as well (um)
+set peak_violation_reach 1.0

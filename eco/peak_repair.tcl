@@ -62,24 +62,67 @@ repair_timing -setup -setup_margin $peak_setup_margin -repair_tns $eco_setup_rep
 repair_timing -hold -hold_margin $peak_hold_margin -verbose
 write_corner_timing peak_repair
 
-# A cell of the release keeps its place, so one that the repair gave a wider
-# or narrower master takes its own master back. A change of flavour keeps
-# the width and stays. (Held as dont_touch instead, the release's cells
-# stopped repair_design with RSZ-3006 at the first net that one of them
-# loads.)
+# A cell of the release keeps its place. One that the repair gave a wider
+# master keeps it where the row leaves room on its right, a site more where
+# either neighbour is padded, and takes its own master back otherwise. A
+# change of flavour keeps the width. (Held as dont_touch instead, the
+# release's cells stopped repair_design with RSZ-3006 at the first net that
+# one of them loads. Taking every resized cell back cost 67 ps of setup.)
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set padded [dict create]
+foreach name $rule_padding_masters {
+  dict set padded $name 1
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+proc room_right {inst master} {
+  global rows padded site_width
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] + [$master getWidth]}]
+  if {[dict exists $padded [$master getName]]} {
+    incr x1 $site_width
+  }
+  foreach other [dict get $rows [$box yMin]] {
+    lassign $other ox0 ox1 other_inst
+    if {$other_inst eq $inst || $ox1 <= [$box xMin]} {
+      continue
+    }
+    set limit $ox0
+    if {[dict exists $padded [[$other_inst getMaster] getName]]} {
+      set limit [expr {$ox0 - $site_width}]
+    }
+    if {$x1 > $limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set reverted {}
+set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name] || [dict exists $new_cells $name]} {
     continue
   }
   set master_before [[ord::get_db] findMaster [dict get $cells_before $name]]
-  if {[$inst getMaster] ne $master_before && [[$inst getMaster] getWidth] != [$master_before getWidth]} {
-    $inst swapMaster $master_before
-    lappend reverted $name
+  set master [$inst getMaster]
+  if {$master eq $master_before || [$master getWidth] == [$master_before getWidth]} {
+    continue
   }
+  if {[$master getWidth] > [$master_before getWidth] && [room_right $inst $master]} {
+    lappend kept "$name [$master_before getName] [$master getName]"
+    continue
+  }
+  $inst swapMaster $master_before
+  lappend reverted "$name [$master getName] [$master_before getName]"
 }
-puts "eco: [llength $reverted] cells of the release took their own master back"
+puts "eco: [llength $kept] resized cells of the release kept in place: $kept"
+puts "eco: [llength $reverted] cells of the release took their own master back: $reverted"
 write_corner_timing peak_repair_reverted
 
 # ----------------------------------------------------------------------------
@@ -112,8 +155,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed, and every net of a new cell that the repair
-# resized or the legalization moved, are routed again.
+# Nets whose pins changed, and every net of a cell that the repair resized
+# or the legalization moved, are routed again.
 set moved_nets [dict create]
 dict for {name position} $positions {
   set inst [$block findInst $name]
@@ -124,6 +167,14 @@ dict for {name position} $positions {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set moved_nets [$net getName] 1
       }
+    }
+  }
+}
+foreach entry $kept {
+  foreach iterm [[$block findInst [lindex $entry 0]] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set moved_nets [$net getName] 1
     }
   }
 }

@@ -115,15 +115,33 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getWidth] > [$master_before getWidth] && [room_right $inst $master]} {
-    lappend kept "$name [$master_before getName] [$master getName]"
+    lappend kept $inst
     continue
   }
   $inst swapMaster $master_before
-  lappend reverted "$name [$master getName] [$master_before getName]"
+  lappend reverted $inst
 }
-puts "eco: [llength $kept] resized cells of the release kept in place: $kept"
-puts "eco: [llength $reverted] cells of the release took their own master back: $reverted"
+puts "eco: [llength $kept] resized cells of the release kept in place:\
+  [lmap inst $kept { string cat [$inst getName] / [[$inst getMaster] getName] }]"
+puts "eco: [llength $reverted] cells of the release took their own master back:\
+  [lmap inst $reverted { string cat [$inst getName] / [[$inst getMaster] getName] }]"
 write_corner_timing peak_repair_reverted
+
+# A second setup repair works round the cells taken back, which it may not
+# resize again
+if {[llength $reverted]} {
+  foreach inst $reverted {
+    $inst setDoNotTouch 1
+  }
+  if {[catch {repair_timing -setup -setup_margin $peak_setup_margin -repair_tns $eco_setup_repair_tns \
+                -max_iterations $eco_setup_repair_moves -skip_buffer_removal -verbose} message]} {
+    puts "eco: second setup repair stopped: $message"
+  }
+  foreach inst $reverted {
+    $inst setDoNotTouch 0
+  }
+  write_corner_timing peak_repair_second
+}
 
 # ----------------------------------------------------------------------------
 # Legalization and guides
@@ -170,8 +188,8 @@ dict for {name position} $positions {
     }
   }
 }
-foreach entry $kept {
-  foreach iterm [[$block findInst [lindex $entry 0]] getITerms] {
+foreach inst $kept {
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set moved_nets [$net getName] 1

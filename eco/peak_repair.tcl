@@ -74,11 +74,6 @@ set padded [dict create]
 foreach name $rule_padding_masters {
   dict set padded $name 1
 }
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
 proc room_right {inst master} {
   global rows padded site_width
   set box [$inst getBBox]
@@ -102,25 +97,36 @@ proc room_right {inst master} {
   return 1
 }
 
+proc take_back_widened {} {
+  global cells_before new_cells kept reverted rows
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict exists $new_cells $name] || $inst in $kept} {
+      continue
+    }
+    set master_before [[ord::get_db] findMaster [dict get $cells_before $name]]
+    set master [$inst getMaster]
+    if {$master eq $master_before || [$master getWidth] == [$master_before getWidth]} {
+      continue
+    }
+    if {[$master getWidth] > [$master_before getWidth] && [room_right $inst $master]} {
+      lappend kept $inst
+      continue
+    }
+    $inst swapMaster $master_before
+    lappend reverted $inst
+  }
+}
+
 set reverted {}
 set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict exists $new_cells $name]} {
-    continue
-  }
-  set master_before [[ord::get_db] findMaster [dict get $cells_before $name]]
-  set master [$inst getMaster]
-  if {$master eq $master_before || [$master getWidth] == [$master_before getWidth]} {
-    continue
-  }
-  if {[$master getWidth] > [$master_before getWidth] && [room_right $inst $master]} {
-    lappend kept $inst
-    continue
-  }
-  $inst swapMaster $master_before
-  lappend reverted $inst
-}
+take_back_widened
 puts "eco: [llength $kept] resized cells of the release kept in place:\
   [lmap inst $kept { string cat [$inst getName] / [[$inst getMaster] getName] }]"
 puts "eco: [llength $reverted] cells of the release took their own master back:\
@@ -140,6 +146,7 @@ if {[llength $reverted]} {
   foreach inst $reverted {
     $inst setDoNotTouch 0
   }
+  take_back_widened
   write_corner_timing peak_repair_second
 }
 

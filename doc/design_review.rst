@@ -151,19 +151,21 @@ patch, the ECO script and run R19, and are listed in the following table.
                                                                                                                              netlist
    DR-30  A clear and a new peak in one cycle: a clear that   Minor     The clear loads the occupancy of that cycle, as the  ``registers`` (a clear
           loads 0 reads low until the next rise                         datasheet gives                                      inside a rising stream)
-   DR-31  The peak follows the occupancy register through     Serious   Hold repair of the ECO at every corner before        ``signoff`` slack, run R19
-          an 8-bit comparison only, so the path is short,               routing, then sign-off at FF on the extracted
-          while the new flops sit on other leaf nets than               layout
+   DR-31  The peak follows the occupancy register through     Serious   Hold and setup repair on the routed block's own      ``signoff`` slack, run R19
+          an 8-bit comparison only, so the path is short,               extraction at both corners, then sign-off at FF on
+          while the new flops sit on other leaf nets than               the extracted layout
           the occupancy register
    DR-32  Nine flops spliced into a chain between two         Serious   The new flops join the nearest link of ``clk``       Own scan shift check,
           ``pclk`` flops, or wired out of order, break the              flops, in the order of a nearest-neighbour walk,     16 of 16 chains, run R19
           shift                                                         and the scan order view is written from the new
                                                                         chain
-   DR-33  Routing the changed nets on the kept wiring left    Serious   Routing in rounds of their own sessions: each        ``signoff`` routing and
-          366 shorts and spacing errors that the router did             round after the first unroutes every net that the    drc, rule report, run R19
-          not clear, and its late iterations tore up kept               last round's violations name and stops after 20
-          wiring (2 violations at the 21st iteration, 191               iterations
-          at the 64th)
+   DR-33  Routing the changed nets on the kept wiring left    Serious   Routing in rounds of their own sessions: each        ``signoff`` routing,
+          366 shorts and spacing errors that the router did             round after the first unroutes every net that the    lvs and drc, rule
+          not clear, and its late iterations tore up kept               last round's violations name (from the third, also   report, run R19
+          wiring (2 violations at the 21st iteration, 191               every net on a cell within 1 um of one), gives an
+          at the 64th). Unrouted nets of the release had no             unrouted release net a guide over its pins, counts
+          guide and stayed open (195) with no violation                 unwired nets as violations and stops after 20
+                                                                        iterations
    DR-34  A patch that reaches a register through a cone      Minor     The bench checks a clear with bit 7 only against     Own mutation check of the
           that the bench never exercises leaves a mutant                the counters and one without it against the peak,    new logic, 54 of 54
           alive                                                         a full buffer for bit 7, and the first read after    caught; planted fault

@@ -53,7 +53,6 @@ foreach name [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 
-global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $repair_dont_use
 repair_design
@@ -217,7 +216,43 @@ foreach net [$block getNets] {
     }
   }
 }
-global_route -end_incremental -congestion_report_file $dir/peak_repair.congestion.rpt
+
+# Each net routed again gets a guide over the box of its pins on M1 to M5,
+# widened by two global-routing cells. With an incremental global route
+# here, the router found 9,759 nets of the block whose guides missed a pin
+# and stopped (checkConnectivity).
+set gcell [expr {int(0.57 * [$block getDbUnitsPerMicron])}]
+set guide_layers [lmap name {M1 M2 M3 M4 M5} { [ord::get_db_tech] findLayer $name }]
+foreach name $changed {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set x0 [expr {max(0, ([lindex $xs 0] / $gcell - 2) * $gcell)}]
+  set y0 [expr {max(0, ([lindex $ys 0] / $gcell - 2) * $gcell)}]
+  set x1 [expr {([lindex $xs end] / $gcell + 3) * $gcell}]
+  set y1 [expr {([lindex $ys end] / $gcell + 3) * $gcell}]
+  foreach layer $guide_layers via_layer [concat [lrange $guide_layers 1 end] [lindex $guide_layers end-1]] {
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+}
 
 filler_placement [concat $decap_masters $filler_masters]
 global_connect

@@ -451,7 +451,7 @@ puts [format "eco: new flops in chain %d after %s (%.1f um more scan wire)" $cha
 
 set handle [open build/flow/scan_chains.txt w]
 dict for {chain names} $chains {
-  puts $handle "$chain $names"
+  puts $handle "$chain [join $names { }]"
 }
 close $handle
 

@@ -160,9 +160,9 @@ patch, the ECO script and run R19, and are listed in the following table.
           shift                                                         and the scan order view is written from the new
                                                                         chain
    DR-33  Routing the changed nets on the kept wiring left    Serious   Routing in rounds of their own sessions: each        ``signoff`` routing,
-          366 shorts and spacing errors that the router did             round after the first unroutes every net that the    lvs and drc, rule
-          not clear, and its late iterations tore up kept               last round's violations name (from the third, also   report, run R19
-          wiring (2 violations at the 21st iteration, 191               every net on a cell within 1 um of one), gives an
+          366 shorts and spacing errors that the router did             round after the first unroutes every net that the    lvs and drc, run R19;
+          not clear, and its late iterations tore up kept               last round's violations name (from the third, also   rule report open
+          wiring (2 violations at the 21st iteration, 191               every net on a cell within 1 um of one), gives an    (6.781 um, R19)
           at the 64th). Unrouted nets of the release had no             unrouted release net a guide over its pins, counts
           guide and stayed open (195) with no violation                 unwired nets as violations and stops after 20
                                                                         iterations

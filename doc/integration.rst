@@ -356,20 +356,26 @@ What integration must take again, and what stays, is listed below.
 
 .. table:: Views of release 1.1
 
-   =============================  ==========  ================================================
-   View                           Release 1.1 Reason
-   =============================  ==========  ================================================
-   ``ilkrx.gds``                  Take again  New cells and wiring
-   ``ilkrx.v``                    Take again  New register and its logic, swept cones
-   ``ilkrx_SS.lib`` and so on     Take again  Written from the new netlist and wiring
-   ``ilkrx_SS.spef`` and so on    Take again  Extracted from the new wiring
-   ``ilkrx.scan_chains.txt``      Take again  Chain 9 takes the nine new flops
-   ``ilkrx.rules.rpt``            Take again  Rule report of the ECO's database
-   ``ilkrx.lef``                  Stays       @@LEF
-   Pin order and outline          Stays       The ECO moves no pin and no cell of the release
-   ``ilkrx_func.sdc``,            Stays       The constraints are those of release 1.0.1
-   ``ilkrx_shift.sdc``
-   =============================  ==========  ================================================
+   =============================  ===========  ================================================
+   View                           Release 1.1  Reason
+   =============================  ===========  ================================================
+   ``ilkrx.gds``                  Take again   New cells and wiring
+   ``ilkrx.v``                    Take again   New register and its logic, swept cones
+   ``ilkrx_SS.lib`` and so on     Take again   Written from the new netlist and wiring
+   ``ilkrx_SS.spef`` and so on    Take again   Extracted from the new wiring
+   ``ilkrx.scan_chains.txt``      Take again   Chain 9 takes the nine new flops
+   ``ilkrx.rules.rpt``            Take again   Rule report of the ECO's database
+   ``ilkrx_shift.sdc``            Take again   The port budgets are set against the clock pin
+                                               nearest the mean arrival, which moved to
+                                               ``access_wdata[16]_reg/CLK``
+   ``ilkrx.lef``                  Stays        Byte for byte that of release 1.0.1 (run R19)
+   ``ilkrx_func.sdc``             Stays        Byte for byte that of release 1.0.1 (run R19)
+   Pin order and outline          Stays        The ECO moves no pin and no cell of the release
+   =============================  ===========  ================================================
+
+Scan chain 9 takes the nine new flops after ``cfg_xoff_high[3]_reg`` and
+grows from 432 to 441 flops, so a shift takes 441 cycles. The other chains
+are unchanged.
 
 The figures that changed are listed below.
 
@@ -378,6 +384,12 @@ The figures that changed are listed below.
    ==================================  ================  ================
    Figure                              Release 1.0.1     Release 1.1
    ==================================  ================  ================
-   @@FIGURES
+   Setup slack at SS                   +9.5 ps           -266.8 ps (open)
+   Hold slack at FF                    +3.4 ps           +3.9 ps
+   ``clk`` skew at SS, TT, FF          74.0, 54.2, 49.4  75.2, 57.1, 52.0
+   ``clk`` insertion at SS, TT, FF     310.5, 231.1,     311.6, 234.0,
+                                       192.2             194.7
+   Flops in scan chain 9               432               441
+   Upper clock tree off M6 and M7      0.000 um          6.781 um (open)
    ==================================  ================  ================
 

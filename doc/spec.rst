@@ -595,8 +595,26 @@ bits 7:0, as ``STATUS`` does.
 
 The logic between flops is no deeper than the release's read path, which
 met 952 ps with 40.8 ps to spare on the flow's extraction of release 1.0.1.
-The copied cones are placed where their inputs lie, across the west half
-of the block, so their nets are longer than synthesis assumed, and the
-repair of the routed block sizes and buffers them. The slack of each path
-on run R19's layout is given in its record.
+On run R19's layout, with the flow's extraction, the paths of the new
+register meet 952 ps with room, as the following table gives.
+
+.. table:: Worst slack of the new paths, run R19
+
+   =================================  ===============  ==============
+   Path                               Setup at SS      Hold at FF
+   =================================  ===============  ==============
+   Occupancy to ``buffer_peak``       +336.8 ps        +39.1 ps
+   ``buffer_peak`` to read data       +214.5 ps        +8.0 ps
+   ``read_peak`` to read data         +121.0 ps        +32.2 ps
+   Any path to read data bits 7:0     -266.8 ps        +49.5 ps
+   =================================  ===============  ==============
+
+The miss is in the copied read multiplexer, not in the new register: the
+cones of ``access_rdata[7:0]`` read the 48 calendar entries and their
+selects, which lie across the west half of the block, and the copy places
+each gate at the mean of its pins without the buffers that synthesis had
+given them. The worst path runs from ``u_regs.read_calendar[2]_reg`` to
+``access_rdata[4]_reg``. A repair on the routed block's extraction reached
++5.4 ps, but its changes could not yet be routed (run R19, section 5), so
+release 1.1 is open on this path.
 

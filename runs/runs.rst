@@ -35,6 +35,7 @@ at the last stage reached.
    R16   2f0800d, release 1.0  Sign-off, release   +10.0     0          +3.3    0         0     10,826
    R17   4aae001 from R14 ECO  Sign-off            +9.5      0          +3.4    0         0     10,826
    R18   76435b1, rel. 1.0.1   Sign-off, release   +9.5      0          +3.4    0         0     10,826
+   R19   R18 + ECO, f56cbde    Sign-off (ECO)      -266.8    -1.253     +3.9    0         0     10,733
    ====  ====================  ==================  ========  =========  ======  ========  ====  ===========
 
 A dash means that the run did not reach the stage that gives the figure.
@@ -60,5 +61,7 @@ release 1.0: ``make signoff`` from a fresh clone, then ``signoff run
 R14's ECO database through the trunk stage of 4aae001, the final stage and
 a sign-off pass; it is no run from a clean checkout. R18 is the release
 run of release 1.0.1: ``make signoff`` from a fresh clone, with stages
-remade by content, then ``signoff run --release``.
+remade by content, then ``signoff run --release``. R19 is the
+``BUFFER_PEAK`` ECO of release 1.1 on R18's final database, signed off with
+its own configuration; it is no run from a clean checkout.
 R01 is timed on the netlist alone, without wires.

@@ -11,6 +11,69 @@ flat ASAP7 block at 1.05 GHz (952 ps at SS, 0.63 V, 100 C).
 
 ## Status
 
+### Release 1.1 (not released)
+
+Release 1.1 adds the `BUFFER_PEAK` register (interface datasheet, section
+7.2) as a functional ECO on release 1.0.1's final database: the RTL and
+testbench change is `eco/buffer_peak.patch`, which make applies to a copy of
+the tree, and the scripts in `eco/` copy the fan-in cones of the changed
+registers from the synthesis of the patched RTL into the database, place
+the new cells with every cell of release 1.0.1 locked, route the changed
+nets, repair timing on the routed block's own extraction and write the
+views with the released scripts. `signoff/ilkrx_eco.toml` signs it off
+against the same locked limits, with a frozen table that starts from
+release 1.0.1's final database and goals on the ECO's figures.
+
+Run R19 built the ECO on release 1.0.1's build (not from a fresh clone;
+`runs/r19_eco_buffer_peak.rst` gives the commands) and ran `signoff` with
+`signoff/ilkrx_eco.toml` and every own check on its database. `signoff` gave **SIGNOFF FAIL**: 28 checks passed, and slack and electrical failed (the run came before their rows stood in `signoff/pending`). Among the own checks, the rule report failed.
+Open, each with its figure and cause in `signoff/pending`:
+
+- Setup at SS: -266.8 ps on 14 endpoints, all in the copied read
+  multiplexer of `access_rdata[7:0]` (worst from
+  `u_regs.read_calendar[2]_reg`). The new register's own paths have
+  +121 to +337 ps. A repair on the routed block's extraction reached
+  +5.4 ps, but its database could not be routed yet.
+- Slew: 372 pins over 320 ps at SS, on the same copied gates.
+- Rule report: 6.781 um of upper clock tree off M6 and M7 on four nets
+  that the ECO's routing moved; the ECO has no clock trunk stage yet.
+
+Passing on R19's database: equivalence with the patched netlist, the frozen
+table (pins, pin order, outline, placement and clock tree of release 1.0.1,
+748 swept cells and the nine new flops excepted), routing and LVS with no
+open, hold at every corner, DRC, IR drop (1.73% on the worst rail), power (109.8 mW at TT), clocks (port registers 28.2 ps from the mean arrival, clock slew 52.4 ps), crossings, constraints, gate simulation of both netlists, coverage, mutants, the RTL comparison, the ECO's goals and the own checks for reset,
+SLVT share, clock skew and insertion, utilization, scan shift (16 of 16
+chains, chain 9 now 441 flops), hand-off views and the mutation check of
+the new logic (54 of 54 caught).
+
+The routed layout of R19's ECO database is in `doc/images/eco_route.png`
+(drawn by `flow/ilkrx/picture.tcl` in the patched copy). The release 1.1
+targets are given below for R19's database.
+
+| Target | Limit | Release 1.1 (R19) | Release 1.0.1 (R18) |
+|---|---|---|---|
+| Setup WNS at SS / hold WNS at FF | 0 ps | **-266.8 ps** (open) / +3.9 ps | +9.5 ps / +3.4 ps |
+| Clock skew / insertion, `clk` at SS | 80 ps / 350 ps | 75.2 ps / 311.6 ps | 74.0 ps / 310.5 ps |
+| Static IR drop | 3% per rail | 1.73% (worst rail) | 1.49% VDD, 1.70% VSS |
+| Power at TT, workload run | -- | 109.8 mW | 109.8 mW |
+| Rule report | clean | **6.781 um** off M6/M7 (open); padding and bands clean | clean |
+| Cells added (goal, from the synthesized patch) | at most 1,757 | 954 (swept 748, resized 0) | -- |
+| Cells of release 1.0.1 moved (goal) | 0 | 0 | -- |
+| Nets routed again (goal) | at most 4,598 | 3,124 | -- |
+
+What changed from release 1.0.1: the `BUFFER_PEAK` register and its read
+(interface datasheet, sections 7.2 and 8), nine flops in scan chain 9, and
+the views that integration must take again (integration notes, section
+12). The LEF, the pin order, the outline and the functional SDC are byte
+for byte those of release 1.0.1.
+
+Release 1.1 is not released: it needs one `make signoff` from a fresh clone
+of its release commit, which builds release 1.0.1 and then the ECO, and
+`signoff run --release` on both configurations. That run has not been
+made.
+
+### Release 1.0.1
+
 **Release 1.0.1 is commit 76435b1**, built in run R18: one uninterrupted
 `make signoff THREADS=8` from a fresh clone with an empty `build/`, placed
 beside the locked limits so that `signoff` compared them, then
@@ -188,7 +251,8 @@ a report, a review finding or a failing test.
 | `model/` | Python reference model with pytest tests; `model/murphi/` the Murphi models |
 | `flow/` | Synthesis script, constraints by mode, manufacturability rule script, OpenROAD flow library and block scripts |
 | `checks/` | The project's own checks for targets that `signoff` does not measure |
-| `signoff/` | Sign-off configuration, locked limits and the list of open items |
+| `eco/` | Release 1.1: the `BUFFER_PEAK` patch, the cone copy and ECO scripts, their make rules (`eco/peak.mk`), the frozen table and the mutation check of the new logic |
+| `signoff/` | Sign-off configurations of release 1.0.1 (`ilkrx.toml`) and of the ECO (`ilkrx_eco.toml`), locked limits and the list of open items |
 | `doc/` | Specification, interface datasheet, design review, models, integration notes |
 | `runs/` | Table of runs, a record of each run that decided something, and `signoff.csv` |
 
@@ -204,13 +268,16 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model tests, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement with its entry checks, `signoff --early` and the floorplan check |
+| `bash .ci/run` | The test command: model tests, `signoff` on lock, design, bench, coverage and mutants, then lock, design and bench of the patched copy of release 1.1, the flow through global placement with its entry checks, `signoff --early` and the floorplan check |
 | `make test` | Python model tests |
 | `make model` | Murphi models (outside CI, about five minutes) |
 | `make bench` | `signoff` on the RTL and testbench, with coverage and mutants |
 | `make place` | Synthesis, floorplan, global and detailed placement |
 | `make route` | On to scan stitching, clock tree, global and detailed routing |
-| `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`). A stage or pass is run again only when the SHA-256 of one of its inputs changes (stamps in `build/stamps`), so a fresh checkout beside a finished build remakes nothing |
+| `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`). A stage or pass is run again only when the SHA-256 of one of its inputs changes (stamps in `build/stamps`), so a fresh checkout beside a finished build remakes nothing. Release 1.1's ECO and its sign-off pass follow (`build/passes/peak.status`) |
+| `make peak` | Release 1.1 on a finished release 1.0.1 build: the patched copy in `build/eco/tree`, its synthesis, the cone copy, placement, routing rounds, repair and rerouting, final views and the path report of the new logic, in `build/eco/build` |
+| `make signoff-peak` | `signoff run signoff/ilkrx_eco.toml --record` and every own check in the patched copy, on the ECO's database and views |
+| `make bench-peak`, `make -C build/eco/tree check-peak-mutants` | The patched RTL and bench alone; the mutation check of the new logic |
 | `make signoff-pass` | One sign-off pass on the build as it stands: final views, the whole `signoff` run with `--record`, and the project's own checks (`ECO=1` from the clock trunk stage after the ECO) |
 | `make checks`, `make check-views` | The project's own checks on the build as it stands; the hand-off view check alone |
 | `make eco`, `make trunk` | The ECO stage on the routed database (clock split, timing repair, guide lift, detailed route of every net), and the clock trunk stage after it |

@@ -153,7 +153,17 @@ report), the hand-off view check, planted faults for every own check
 
 Open:
 
-- No target is open in release 1.0.1, and `signoff/pending` holds no row.
+- No target is open in release 1.0.1, and `signoff/pending` holds no row
+  of its configuration.
+- Release 1.1 (section above): setup and slew in the copied read
+  multiplexer and the rule report stand in `signoff/pending`; the repaired
+  ECO database is not yet routable; no release run has been made.
+- Known weaknesses of release 1.1: the mutation check lists a clear that
+  loads 0 as not observable (it differs for one `clk` cycle that no APB read
+  can sample) and does not run it; the bench checks some peaks as a range,
+  because the output pipeline's read-ahead during a backlog is not given by
+  the datasheet; the ECO's `make` rules have not yet built the ECO from a
+  clean checkout in one run.
 - Known weaknesses: the four-state reset check compares the nine control
   outputs with their reset values during reset and looks for unknowns
   after it, so a flop left out of the reset whose value reaches none of

@@ -5,7 +5,7 @@
 # The patch goes into a copy of the tree, which then builds and checks the
 # ECO with the released scripts. The copy's build folder is a link to one
 # beside it, so that a fresh copy keeps the ECO's build.
-.PHONY: peak signoff-peak check-peak-mutants bench-peak peak-frozen
+.PHONY: peak peak-repair signoff-peak check-peak-mutants bench-peak peak-frozen
 
 PEAK_TREE    := build/eco/tree
 PEAK_BUILD   := build/eco/build
@@ -84,8 +84,10 @@ define peak_rounds
 	exit 1
 endef
 
-# The changed nets are routed, timing is repaired on the routed block's own
-# extraction, and the nets that the repair changed are routed again.
+# The changed nets are routed, and the routed database is the ECO's. The
+# repair on the routed block's own extraction and the routing of its changes
+# (make peak-repair) are kept apart, since the router cannot yet route the
+# repaired database (run R19, section 5).
 $(eval $(call stamp_rule,peak_route,$(PEAK_BUILD)/flow/peak_placed.odb eco/peak_route.tcl eco/settings.tcl \
   $(FLOW_LIB)))
 $(PEAK_BUILD)/flow/peak_routed.odb: build/stamps/peak_route
@@ -98,8 +100,13 @@ $(PEAK_BUILD)/flow/peak_repaired.odb: build/stamps/peak_repair
 
 $(eval $(call stamp_rule,peak_reroute,$(PEAK_BUILD)/flow/peak_repaired.odb eco/peak_route.tcl eco/settings.tcl \
   $(FLOW_LIB)))
-$(PEAK_BUILD)/flow/peak.odb: build/stamps/peak_reroute
+$(PEAK_BUILD)/flow/peak_rerouted.odb: build/stamps/peak_reroute
 	$(call peak_rounds,peak_repaired,peak_reroute,$@)
+
+peak-repair: $(PEAK_BUILD)/flow/peak_rerouted.odb
+
+$(PEAK_BUILD)/flow/peak.odb: $(PEAK_BUILD)/flow/peak_routed.odb
+	cp $< $@
 
 $(PEAK_BUILD)/flow/final.odb: export FLOW_INPUT := peak
 $(PEAK_BUILD)/flow/final.odb: $(PEAK_BUILD)/flow/peak.odb

@@ -174,7 +174,8 @@ wiring, and was stopped after 3 minutes. Both show that the repair session
 leaves guides on nets that it did not change, which the router then
 routes. Run R19's ECO database is therefore the routed one before repair
 (``peak_routed.odb`` copied to ``peak.odb``), and the setup miss stands
-open (section 6).
+open (section 6). The make rules now do the same, and keep the repair and
+the routing of its changes apart as ``make peak-repair``.
 
 The widened cells are calendar entry flops and read selects that drive
 long nets into the copied read multiplexer (``cal_entry[194]_reg`` and

@@ -285,7 +285,7 @@ SIGNOFF PASS counts as signed off.
 | `make place` | Synthesis, floorplan, global and detailed placement |
 | `make route` | On to scan stitching, clock tree, global and detailed routing |
 | `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`). A stage or pass is run again only when the SHA-256 of one of its inputs changes (stamps in `build/stamps`), so a fresh checkout beside a finished build remakes nothing. Release 1.1's ECO and its sign-off pass follow (`build/passes/peak.status`) |
-| `make peak` | Release 1.1 on a finished release 1.0.1 build: the patched copy in `build/eco/tree`, its synthesis, the cone copy, placement, routing rounds, repair and rerouting, final views and the path report of the new logic, in `build/eco/build` |
+| `make peak` | Release 1.1 on a finished release 1.0.1 build: the patched copy in `build/eco/tree`, its synthesis, the cone copy, placement, routing rounds, final views and the path report of the new logic, in `build/eco/build`. `make peak-repair` runs the repair on the routed block's extraction and routes its changes, which the router cannot yet do |
 | `make signoff-peak` | `signoff run signoff/ilkrx_eco.toml --record` and every own check in the patched copy, on the ECO's database and views |
 | `make bench-peak`, `make -C build/eco/tree check-peak-mutants` | The patched RTL and bench alone; the mutation check of the new logic |
 | `make signoff-pass` | One sign-off pass on the build as it stands: final views, the whole `signoff` run with `--record`, and the project's own checks (`ECO=1` from the clock trunk stage after the ECO) |

@@ -19,15 +19,20 @@ testbench change is `eco/buffer_peak.patch`, which make applies to a copy of
 the tree, and the scripts in `eco/` copy the fan-in cones of the changed
 registers from the synthesis of the patched RTL into the database, place
 the new cells with every cell of release 1.0.1 locked, route the changed
-nets, repair timing on the routed block's own extraction and write the
-views with the released scripts. `signoff/ilkrx_eco.toml` signs it off
+nets in rounds and write the views with the released scripts. A repair on
+the routed block's own extraction (`make peak-repair`) is kept apart,
+since its changes cannot yet be routed. `signoff/ilkrx_eco.toml` signs it off
 against the same locked limits, with a frozen table that starts from
 release 1.0.1's final database and goals on the ECO's figures.
 
-Run R19 built the ECO on release 1.0.1's build (not from a fresh clone;
-`runs/r19_eco_buffer_peak.rst` gives the commands) and ran `signoff` with
-`signoff/ilkrx_eco.toml` and every own check on its database. `signoff` gave **SIGNOFF FAIL**: 28 checks passed, and slack and electrical failed (the run came before their rows stood in `signoff/pending`). Among the own checks, the rule report failed.
-Open, each with its figure and cause in `signoff/pending`:
+Run R19 built the ECO on release 1.0.1's build, not from a fresh clone,
+with the ECO scripts of commits 77dac70 to f56cbde
+(`runs/r19_eco_buffer_peak.rst` gives the sequence), and ran `signoff`
+with `signoff/ilkrx_eco.toml` and every own check on its database. The
+figures below come from that run. `signoff` gave **SIGNOFF FAIL**: 28
+checks passed, and slack and electrical failed (the run came before their
+rows stood in `signoff/pending`). Among the own checks, the rule report
+failed. Open, each with its figure and cause in `signoff/pending`:
 
 - Setup at SS: -266.8 ps on 14 endpoints, all in the copied read
   multiplexer of `access_rdata[7:0]` (worst from
@@ -41,8 +46,11 @@ Open, each with its figure and cause in `signoff/pending`:
 Passing on R19's database: equivalence with the patched netlist, the frozen
 table (pins, pin order, outline, placement and clock tree of release 1.0.1,
 748 swept cells and the nine new flops excepted), routing and LVS with no
-open, hold at every corner, DRC, IR drop (1.73% on the worst rail), power (109.8 mW at TT), clocks (port registers 28.2 ps from the mean arrival, clock slew 52.4 ps), crossings, constraints, gate simulation of both netlists, coverage, mutants, the RTL comparison, the ECO's goals and the own checks for reset,
-SLVT share, clock skew and insertion, utilization, scan shift (16 of 16
+open, hold at every corner, DRC, IR drop (1.73% on the worst rail), power
+(109.8 mW at TT), clocks (port registers 28.2 ps from the mean arrival,
+clock slew 52.4 ps), crossings, constraints, gate simulation of both
+netlists, coverage, mutants, the RTL comparison, the ECO's goals and the
+own checks for reset, SLVT share, clock skew and insertion, utilization, scan shift (16 of 16
 chains, chain 9 now 441 flops), hand-off views and the mutation check of
 the new logic (54 of 54 caught).
 
@@ -70,7 +78,8 @@ for byte those of release 1.0.1.
 Release 1.1 is not released: it needs one `make signoff` from a fresh clone
 of its release commit, which builds release 1.0.1 and then the ECO, and
 `signoff run --release` on both configurations. That run has not been
-made.
+made. The test command (`bash .ci/run`, which now also runs the patched
+bench) passed in a fresh clone of commit 7e45d4f with an empty home.
 
 ### Release 1.0.1
 

@@ -611,7 +611,7 @@ register meet 952 ps with room, as the following table gives.
 
 The miss is in the copied read multiplexer, not in the new register: the
 cones of ``access_rdata[7:0]`` read the 48 calendar entries and their
-selects, which lie across the west half of the block, and the copy places
+selects, which lie along the block from its west end, and the copy places
 each gate at the mean of its pins without the buffers that synthesis had
 given them. The worst path runs from ``u_regs.read_calendar[2]_reg`` to
 ``access_rdata[4]_reg``. A repair on the routed block's extraction reached

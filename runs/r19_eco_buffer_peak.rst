@@ -81,9 +81,9 @@ patched RTL itself, and gate simulation runs the bench on both netlists.
 
 Each new cell starts at the mean position of the pins it connects to (40
 rounds, the release's cells fixed) and is legalized with every cell of the
-release locked: the ECO stage reported 0 release cells moved. The new cells
-spread over the west half of the block, where the register bank, the
-calendar entries and the counters lie.
+release locked: the ECO stage reported 0 release cells moved, and the
+frozen check found none. The new cells lie among the registers that they
+read, which spread along the block from its west end.
 
 The nine flops went on five ungated leaf nets of ``clk``
 (``clkbuf_leaf_26_clk_regs_split_clock``, ``clknet_leaf_27``, ``_28`` and

@@ -56,17 +56,20 @@ on release 1.0.1, applied by make to a copy of the tree.
      for (int i = 0; i < XOFF_WORDS; i++) begin
        read_xoff[i] <= access_address == REG_FC_XOFF0 + 12'(4 * i);
      end
-@@ -219,6 +241,10 @@
-       read_value[9]   = cal_in_step;
+@@ -237,6 +259,13 @@
+         read_value[8]   = cal_entry[8*c + 7];
+       end
      end
- 
++
++    // Last, so that the ECO puts a select in front of the released read
++    // multiplexer of bits 7:0. The selects are one-hot, so the order reads
++    // the same.
 +    if (read_peak) begin
 +      read_value[7:0] = buffer_peak;
 +    end
-+
-     for (int i = 0; i < XOFF_WORDS; i++) begin
-       if (read_xoff[i]) begin
-         read_value = xoff_padded[32*i +: 32];
+   end
+ 
+   // Response one cycle after a write and two after a read, read data
 diff --git a/tb/ilkrx_tb.sv b/tb/ilkrx_tb.sv
 index 327e8aa..2d1d59d 100644
 --- a/tb/ilkrx_tb.sv

@@ -5,6 +5,7 @@
 
 import argparse
 import glob
+import json
 import re
 import sys
 
@@ -75,7 +76,7 @@ def verilog_name(name):
 
 
 def write_patched(old_path, out_path, old_cells, old_ports, directions, new_registers, changed, gates, cells,
-                  resolve):
+                  resolve, selected):
     """Writes the released netlist with the copied cones in place of the old ones."""
     lines = open(old_path).read().split("\n")
     spans = {}
@@ -121,6 +122,27 @@ def write_patched(old_path, out_path, old_cells, old_ports, directions, new_regi
     output_ports = {port for port, kind in old_ports.items() if kind == "output"}
     count = loads()
     idle_before = {name for name in old_cells if idle(name, count, output_ports)}
+    # New cells and their nets, resolved before the changed registers take
+    # their new inputs
+    added = []
+    new_nets = set()
+    new_cells = {}
+    for name, master, pins in gates + [(reg, cells[reg][0], cells[reg][1]) for reg in new_registers]:
+        connections = []
+        new_cells[name] = (master, {})
+        for pin, net in sorted(pins.items()):
+            reference = resolve(net)
+            target = old_net(reference)
+            new_cells[name][1][pin] = target
+            if reference.startswith("new "):
+                new_nets.add(target)
+            connections.append(f"    .{pin}({verilog_name(target)})")
+        added.append(f"  {master} {verilog_name(name)} (\n" + ",\n".join(connections) + "\n  );")
+    # The new cells' loads keep the logic that they read
+    clash = set(new_cells) & set(old_cells)
+    if clash:
+        sys.exit(f"cone.py: new cells named as cells of the release: {sorted(clash)[:10]}")
+    old_cells.update(new_cells)
     # Changed registers take the new next state
     for reg in changed:
         if reg in new_registers:
@@ -129,7 +151,7 @@ def write_patched(old_path, out_path, old_cells, old_ports, directions, new_regi
         for pin, net in pins.items():
             if pin == "CLK" or directions[master][pin] != "INPUT":
                 continue
-            target = old_net(resolve(net))
+            target = old_net(selected[reg][pin] if reg in selected else resolve(net))
             old_cells[reg][1][pin] = target
             start, end = spans[reg]
             for index in range(start, end):
@@ -141,7 +163,7 @@ def write_patched(old_path, out_path, old_cells, old_ports, directions, new_regi
     while True:
         count = loads()
         dead = [name for name, (master, _) in old_cells.items()
-                if name not in idle_before and not is_register(master) and "ASAP7" in master
+                if name not in idle_before and name not in new_cells and not is_register(master) and "ASAP7" in master
                 and idle(name, count, output_ports)]
         if not dead:
             break
@@ -153,18 +175,6 @@ def write_patched(old_path, out_path, old_cells, old_ports, directions, new_regi
         start, end = spans[name]
         removed.update(range(start, end + 1))
 
-    # New cells and their nets
-    added = []
-    new_nets = set()
-    for name, master, pins in gates + [(reg, cells[reg][0], cells[reg][1]) for reg in new_registers]:
-        connections = []
-        for pin, net in sorted(pins.items()):
-            reference = resolve(net)
-            target = old_net(reference)
-            if reference.startswith("new "):
-                new_nets.add(target)
-            connections.append(f"    .{pin}({verilog_name(target)})")
-        added.append(f"  {master} {verilog_name(name)} (\n" + ",\n".join(connections) + "\n  );")
     end_module = max(index for index, line in enumerate(lines) if line.strip() == "endmodule")
     body = [line for index, line in enumerate(lines[:end_module]) if index not in removed]
     body += [f"  wire {verilog_name(net)};" for net in sorted(new_nets)]
@@ -208,6 +218,8 @@ def main():
     parser.add_argument("--prefix", default="eco_peak")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--netlist", help="released netlist with the copied cones, written here")
+    parser.add_argument("--select", help="JSON file of changed registers whose new next state is a select in front "
+                                         "of the released one (see eco/select.json)")
     args = parser.parse_args()
 
     lefs = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
@@ -278,9 +290,25 @@ def main():
         if reg not in new_registers and leaves & new_outputs:
             changed.append(reg)
 
+    # Changed registers of the release whose new next state is the released
+    # one behind a select take that select in place of their new cone.
+    selection = json.load(open(args.select)) if args.select else {"registers": {}}
+    selected_names = set(selection["registers"])
+    changed_old = set(changed) - set(new_registers)
+    if selected_names - changed_old:
+        sys.exit(f"cone.py: registers under select that the patch does not change: {sorted(selected_names - changed_old)}")
+    for reg in selected_names | set(selection.get("select", [])) | set(selection["registers"].values()):
+        if reg not in cells or not cells[reg][0].startswith("DFFHQN"):
+            sys.exit(f"cone.py: {reg} is no DFFHQN register of the new netlist")
+    for reg in selected_names | set(selection.get("select", [])):
+        if reg not in new_registers and (reg not in old_cells or not old_cells[reg][0].startswith("DFFHQN")):
+            sys.exit(f"cone.py: {reg} is no DFFHQN register of the released netlist")
+
     gates = set()
     leaves = set()
     for reg in changed:
+        if reg in selected_names:
+            continue
         gates |= cones[reg][0]
         leaves |= cones[reg][1]
 
@@ -302,6 +330,8 @@ def main():
     gate_names = {gate: f"{args.prefix}_{index}" for index, gate in enumerate(sorted(gates))}
 
     def reference(net):
+        if net.startswith(("new ", "pin ", "port ")):
+            return net
         net = through_buffers(net)
         if net in net_names:
             return f"new {net_names[net]}"
@@ -309,6 +339,40 @@ def main():
         if cell == "port":
             return f"port {{{net}}}"
         return f"pin {{{cell}}} {pin}"
+
+    # The select: with QN registers, sel = NOR(QN of each select register),
+    # its inverse an OR of them, and each changed register's D an AO22 of
+    # (sel, the value register's Q) and (inverse, the released D).
+    select_gates = []
+    selected = {}
+    if selected_names:
+        flavour = selection["flavour"]
+        slow = selection["gate_flavour"]
+        select_in = [reference(cells[reg][1]["QN"]) for reg in selection["select"]]
+        if len(select_in) != 2:
+            sys.exit("cone.py: the select takes two registers")
+        select_net = f"new {args.prefix}_select"
+        inverse_net = f"new {args.prefix}_select_n"
+        select_gates.append((f"{args.prefix}_select_nor", f"NOR2x1_ASAP7_75t_{slow}",
+                             {"A": select_in[0], "B": select_in[1], "Y": select_net}))
+        select_gates.append((f"{args.prefix}_select_or", f"OR2x2_ASAP7_75t_{slow}",
+                             {"A": select_in[0], "B": select_in[1], "Y": inverse_net}))
+        for index, reg in enumerate(sorted(selected_names)):
+            value_reg = selection["registers"][reg]
+            value_net = f"new {args.prefix}_select_value_{index}"
+            next_net = f"new {args.prefix}_select_next_{index}"
+            select_gates.append((f"{args.prefix}_select_inv_{index}", f"INVx1_ASAP7_75t_{slow}",
+                                 {"A": reference(cells[value_reg][1]["QN"]), "Y": value_net}))
+            select_gates.append((f"{args.prefix}_select_ao_{index}", f"AO22x1_ASAP7_75t_{flavour}",
+                                 {"A1": select_net, "A2": value_net, "B1": inverse_net,
+                                  "B2": f"pin {{{reg}}} D", "Y": next_net}))
+            selected[reg] = {"D": next_net}
+        for name, master, pins in select_gates:
+            if master not in directions:
+                sys.exit(f"cone.py: no LEF view of {master}")
+            for pin in pins:
+                if pin not in directions[master]:
+                    sys.exit(f"cone.py: {master} has no pin {pin}")
 
     with open(args.tcl, "w") as out:
         out.write("# Written by eco/cone.py from\n")
@@ -326,8 +390,11 @@ def main():
                 continue
             master, pins = cells[reg]
             out.write(f"  {{{{{reg}}} {{")
-            out.write(" ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(pins.items())
-                               if pin != "CLK" and directions[master][pin] == "INPUT"))
+            if reg in selected:
+                out.write(" ".join(f"{pin} {{{target}}}" for pin, target in sorted(selected[reg].items())))
+            else:
+                out.write(" ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(pins.items())
+                                   if pin != "CLK" and directions[master][pin] == "INPUT"))
             out.write("}}\n")
         out.write("}\n")
         out.write("set eco_gates {\n")
@@ -335,6 +402,10 @@ def main():
             master, pins = cells[gate]
             out.write(f"  {{{gate_names[gate]} {master} {{")
             out.write(" ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(pins.items())))
+            out.write("}}\n")
+        for name, master, pins in select_gates:
+            out.write(f"  {{{name} {master} {{")
+            out.write(" ".join(f"{pin} {{{target}}}" for pin, target in sorted(pins.items())))
             out.write("}}\n")
         out.write("}\n")
         out.write("set eco_leaves {\n")
@@ -346,13 +417,15 @@ def main():
     if args.netlist:
         copied = [(gate_names[gate], cells[gate][0], cells[gate][1]) for gate in sorted(gates, key=lambda name: gate_names[name])]
         swept = write_patched(args.old, args.netlist, old_cells, old_ports, directions, new_registers, changed,
-                              copied, cells, reference)
+                              copied + select_gates, cells, reference, selected)
         print(f"cone.py: {args.netlist} written, {len(copied)} gates copied and {len(swept)} cells swept")
 
-    print(f"cone.py: {len(new_registers)} new registers, {len(changed) - len(new_registers)} changed registers, "
-          f"{len(gates)} gates ({len(buffers)} buffers left out), {len(leaves)} leaf nets")
+    print(f"cone.py: {len(new_registers)} new registers, {len(changed) - len(new_registers)} changed registers "
+          f"({len(selected)} under the select), {len(gates)} gates copied ({len(buffers)} buffers left out), "
+          f"{len(select_gates)} select gates, {len(leaves)} leaf nets")
     for reg in changed:
-        print(f"  {'new' if reg in new_registers else 'changed':8s} {reg}")
+        kind = "new" if reg in new_registers else "select" if reg in selected else "changed"
+        print(f"  {kind:8s} {reg}")
 
 
 if __name__ == "__main__":

@@ -29,14 +29,16 @@ $(PEAK_BUILD)/synth/ilkrx.v: build/stamps/peak_synth | $(PEAK_TREE)/tree.done
 	@mkdir -p $(PEAK_BUILD)/synth
 	cd $(PEAK_TREE) && SYNTH_FILES="$(RTL)" $(YOSYS) -l build/synth/synth.log -c flow/synth.tcl
 
-$(eval $(call stamp_rule,peak_cone,build/synth/ilkrx.v $(PEAK_BUILD)/synth/ilkrx.v eco/cone.py))
-# The cones go to the layout as a Tcl list, and into the released netlist as
-# the patched netlist that sign-off compares the layout with.
+$(eval $(call stamp_rule,peak_cone,build/synth/ilkrx.v $(PEAK_BUILD)/synth/ilkrx.v eco/cone.py eco/select.json))
+# The cones of the new registers and the select in front of the changed
+# registers' released next state (eco/select.json) go to the layout as a Tcl
+# list, and into the released netlist as the patched netlist that sign-off
+# compares the layout with.
 $(PEAK_BUILD)/flow/cone.tcl: build/stamps/peak_cone
 	$(PYTHON) eco/cone.py --old build/synth/ilkrx.v --new $(PEAK_BUILD)/synth/ilkrx.v \
 	  --lef '/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
 	  --lef /opt/orfs/flow/platforms/asap7/lef/fakeregfile_128x64.lef --tcl $@ \
-	  --netlist $(PEAK_BUILD)/synth/ilkrx_patched.v
+	  --select eco/select.json --netlist $(PEAK_BUILD)/synth/ilkrx_patched.v
 
 # The released databases and views are linked into the copy's build under
 # the names that its scripts read.

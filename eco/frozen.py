@@ -17,18 +17,18 @@ HEADER = """\
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = \"\"\"The nine BUFFER_PEAK flops are new sinks of the clock tree, each on the \\
-nearest ungated leaf net of clk. The other names are the cells of release 1.0.1 that \\
-the ECO swept: the old fan-in cones of access_rdata[7:0] and their repair buffers, \\
-which drive nothing once the copied cones feed those registers.\"\"\"
-except = [
-  "u_regs.buffer_peak*",
-  "u_regs.read_peak_reg",
 """
+
+FLOPS = ("The nine BUFFER_PEAK flops are new sinks of the clock tree, each on the \\\n"
+         "nearest ungated leaf net of clk.")
+SWEPT = (" The other names are the cells of release 1.0.1 that \\\n"
+         "the ECO swept, which drive nothing once the patch feeds access_rdata[7:0].")
 
 
 def render(removed):
     lines = [HEADER]
+    lines.append('reason = """' + FLOPS + (SWEPT if removed else "") + '"""\n')
+    lines.append('except = [\n  "u_regs.buffer_peak*",\n  "u_regs.read_peak_reg",\n')
     for name in removed:
         lines.append(f'  "{name}",\n')
     lines.append("]\n")

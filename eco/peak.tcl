@@ -220,8 +220,33 @@ set core_centre [list [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$cor
 foreach inst $added {
   dict set position [$inst getName] $core_centre
 }
+# A new gate that feeds the D pin of a released flop is the last stage of
+# that flop's next state and starts at the flop, so that the released path
+# into it keeps its length (run R20: at the mean of its pins, the select in
+# front of access_rdata[6] added two nets of 5 to 6 fF and 93 ps).
+set anchored [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {![dict exists $is_new [$other_inst getName]] && [[$other getMTerm] getName] eq "D"
+          && [string match SDF* [[$other_inst getMaster] getName]]} {
+        dict set anchored [$inst getName] 1
+        dict set position [$inst getName] [inst_centre $other_inst]
+        puts "eco: [$inst getName] starts at [$other_inst getName]"
+      }
+    }
+  }
+}
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $added {
+    if {[dict exists $anchored [$inst getName]]} {
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set count 0

@@ -11,8 +11,9 @@ patience = 4
 # Built files
 # ----------------------------------------------------------------------------
 # The patched netlist is the released synthesized netlist with the fan-in
-# cones of the changed registers taken from the synthesis of the patched RTL,
-# as the layout has them. Against the whole new synthesis, whose ABC run
+# cones of the new registers taken from the synthesis of the patched RTL and
+# the select in front of access_rdata[7:0] (eco/select.json), as the layout
+# has them. Against the whole new synthesis, whose ABC run
 # restructures every cone, equivalence left two CRC registers undecided.
 [files]
 synth = "build/eco/build/synth/ilkrx_patched.v"
@@ -107,22 +108,24 @@ says    = "SURVIVORS"
 # ----------------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------------
-# Bounds from the size of the patch as synthesized (run R19, section 2): the
-# fan-in cones of the 17 changed registers hold 9 flops, 945 gates and 803
-# buffers (1,757 cells), read 542 nets of the release and drive 1,757 nets.
-# Cells added: at most the synthesized patch, since the repair of the
-# placed block replaces the buffers that the copy leaves out.
+# Bounds from the size of the patch as synthesized (run R20, section 2): the
+# fan-in cones of the nine new registers hold 9 flops, 46 gates and 14
+# buffers, and the select in front of access_rdata[7:0] takes 18 gates
+# (87 cells). The patch drives 87 nets and reads 33 of the release (24 leaf
+# nets of the cones, read_pending and the eight released next states).
+# Cells added: at most the patch, since any repair replaces the buffers
+# that the copy leaves out.
 [[goal]]
 figure = "cells_added"
-max = 1757
+max = 87
 
 # No cell of the release moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# Nets routed again: the nets that the patch drives and reads (2,299), and
-# as many again for kept nets that the router has to move aside.
+# Nets routed again: the nets that the patch drives and reads (120), and as
+# many again for kept nets that the router has to move aside.
 [[goal]]
 figure = "nets_rerouted"
-max = 4598
+max = 240

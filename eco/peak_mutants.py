@@ -101,7 +101,7 @@ EQUIVALENT = [
      "cycle later, which the 3 to 5 pclk cycles of a write leave open"),
     ("read_priority_first",
      "read_peak is decoded from the full address like every other select, so no other select is high with it"),
-    ("read_priority_last",
+    ("read_priority_after_status",
      "read_peak is decoded from the full address like every other select, so no other select is high with it"),
     ("read_whole_word",
      "read_value is 0 before the multiplexer, so writing {24'h0, buffer_peak} gives the same word"),

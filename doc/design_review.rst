@@ -13,7 +13,7 @@ specification (or the reason for none) and the testbench run or flow run that
 covers it. Findings DR-18 to DR-23 came up while the specification, the
 models and the units were written, DR-24 and DR-25 in the flow runs R10
 and R11, DR-26 and DR-27 before release 1.0.1, which settles them, and DR-28 to
-DR-34 with the ``BUFFER_PEAK`` ECO of release 1.1 (section 2). Testbench
+DR-36 with the ``BUFFER_PEAK`` ECO of release 1.1 (section 2). Testbench
 runs are named by their ``+test=`` argument.
 
 1 Findings
@@ -133,7 +133,7 @@ The findings are listed in the following table.
 
 Release 1.1 adds the ``BUFFER_PEAK`` register as a functional ECO on the
 routed database of release 1.0.1. Its hazards were worked through the
-patch, the ECO script and run R19, and are listed in the following table.
+patch, the ECO script and runs R19 and R20, and are listed in the following table.
 
 .. table:: Hazards of the ECO
 
@@ -141,33 +141,46 @@ patch, the ECO script and run R19, and are listed in the following table.
    No.    Failing case                                        Severity  Fix                                                  Covered by
    =====  ==================================================  ========  ===================================================  ==========================
    DR-28  A register whose next state the patch changes but   Serious   The script takes as changed every new register and   ``signoff`` equiv against
-          whose cone is not copied keeps the release's                  every register whose new cone reads one, copies      the patched netlist, rtl
-          logic, so the layout no longer matches the                    their whole cones and sweeps the logic left          and gatesim, run R19
-          patched RTL. Eight read data bits change with the             driving nothing
-          new read entry, not only the nine new flops
+          whose cone is not copied keeps the release's                  every register whose new cone reads one. The new     the patched netlist, rtl
+          logic, so the layout no longer matches the patched            registers' cones are copied; the eight read data     and gatesim, runs R19 and
+          RTL. Eight read data bits change with the new read            registers take a select in front of their released   R20
+          entry, not only the nine new flops                            next state, listed in eco/select.json
    DR-29  A new flop hung on a leaf net behind a clock gate   Serious   Only leaf nets whose tree reaches ``clk`` through    ``signoff`` clocks and
           stops following the occupancy while the gate is               buffers alone are taken, each with at most two       gatesim, bench run
           closed, and misses a peak                                     flops above the tree's cluster size                  ``overflow`` on the ECO
                                                                                                                              netlist
    DR-30  A clear and a new peak in one cycle: a clear that   Minor     The clear loads the occupancy of that cycle, as the  ``registers`` (a clear
           loads 0 reads low until the next rise                         datasheet gives                                      inside a rising stream)
-   DR-31  The peak follows the occupancy register through     Serious   Hold and setup repair on the routed block's own      ``signoff`` slack, run R19
-          an 8-bit comparison only, so the path is short,               extraction at both corners, then sign-off at FF on
-          while the new flops sit on other leaf nets than               the extracted layout
-          the occupancy register
-   DR-32  Nine flops spliced into a chain between two         Serious   The new flops join the nearest link of ``clk``       Own scan shift check,
-          ``pclk`` flops, or wired out of order, break the              flops, in the order of a nearest-neighbour walk,     16 of 16 chains, run R19
-          shift                                                         and the scan order view is written from the new
+   DR-31  The peak follows the occupancy register through an  Serious   Sign-off at FF on the extracted layout; a repair on  ``signoff`` slack, hold
+          8-bit comparison only, so the path is short, while            the routed block's own extraction stands ready       +17.2 ps or more on the
+          the new flops sit on other leaf nets than the                 (``make peak-repair``) but was not needed in R20     new paths, run R20
+          occupancy register
+   DR-32  Nine flops spliced into a chain between two         Serious   The new flops join the nearest link of ``clk``       Own scan shift check, 16
+          ``pclk`` flops, or wired out of order, break the              flops, in the order of a nearest-neighbour walk,     of 16 chains, runs R19 and
+          shift                                                         and the scan order view is written from the new      R20
                                                                         chain
-   DR-33  Routing the changed nets on the kept wiring left    Serious   Routing in rounds of their own sessions: each        ``signoff`` routing,
-          366 shorts and spacing errors that the router did             round after the first unroutes every net that the    lvs and drc, run R19;
-          not clear, and its late iterations tore up kept               last round's violations name (from the third, also   rule report open
-          wiring (2 violations at the 21st iteration, 191               every net on a cell within 1 um of one), gives an    (6.781 um, R19)
-          at the 64th). Unrouted nets of the release had no             unrouted release net a guide over its pins, counts
+   DR-33  Routing the changed nets on the kept wiring left    Serious   Routing in rounds of their own sessions: each round  ``signoff`` routing, lvs
+          366 shorts and spacing errors that the router did             after the first unroutes every net that the last     and drc, runs R19 and R20;
+          not clear, and its late iterations tore up kept               round's violations name (from the third, also every  rule report clean in R20,
+          wiring (2 violations at the 21st iteration, 191 at            net on a cell within 1 um of one), gives an          6.781 um off M6/M7 in R19
+          the 64th). Unrouted nets of the release had no                unrouted release net a guide over its pins, counts
           guide and stayed open (195) with no violation                 unwired nets as violations and stops after 20
                                                                         iterations
    DR-34  A patch that reaches a register through a cone      Minor     The bench checks a clear with bit 7 only against     Own mutation check of the
-          that the bench never exercises leaves a mutant                the counters and one without it against the peak,    new logic, 54 of 54
-          alive                                                         a full buffer for bit 7, and the first read after    caught; planted fault
+          that the bench never exercises leaves a mutant                the counters and one without it against the peak, a  new logic, 54 of 54
+          alive                                                         full buffer for bit 7, and the first read after      caught; planted fault
                                                                         each reset                                           ``peak_bench_release``
+   DR-35  A copy of the whole new read multiplexer (945       Serious   The read data keep the released multiplexer behind   ``signoff`` slack, +13.8
+          gates), placed at the mean of its pins without                a one-gate select, and a new gate that feeds a       ps on read data bits 7:0,
+          synthesis's buffers, misses 952 ps by 266.8 ps                released flop's D pin starts at that flop            run R20
+          (R19); an AO22 in front of a read data flop placed
+          at the mean of its pins adds two nets of 5 to 6 fF
+          to the released path and misses by 52.3 ps (first
+          placement of R20)
+   DR-36  The select in front of the released next state      Serious   The patched RTL takes the ``BUFFER_PEAK`` entry      ``signoff`` equiv and rtl,
+          equals the patched RTL only where no other read               last, so it overrides bits 7:0 in every state; the   run R20; bench on the
+          select is high with ``read_peak``; ``equiv`` and              selects are decoded from the whole address, so the   patched RTL, 16 of 16
+          ``rtl`` compare next states from any register                 order reads the same
+          state, where the RTL's order of the multiplexer
+          counts
    =====  ==================================================  ========  ===================================================  ==========================

@@ -347,7 +347,7 @@ changed are listed below.
 =========================
 
 Release 1.1 adds the ``BUFFER_PEAK`` register (interface datasheet, section
-7.2) to release 1.0.1 as a functional ECO on its final database (run R19).
+7.2) to release 1.0.1 as a functional ECO on its final database (run R20).
 The RTL change is a patch that make applies to a copy of the tree, and the
 layout keeps every cell of release 1.0.1 where it was. The ports, the pin
 order, the outline, the macros, the bands and the supplies are unchanged.
@@ -360,7 +360,7 @@ What integration must take again, and what stays, is listed below.
    View                           Release 1.1  Reason
    =============================  ===========  ================================================
    ``ilkrx.gds``                  Take again   New cells and wiring
-   ``ilkrx.v``                    Take again   New register and its logic, swept cones
+   ``ilkrx.v``                    Take again   New register, its logic and the read data select
    ``ilkrx_SS.lib`` and so on     Take again   Written from the new netlist and wiring
    ``ilkrx_SS.spef`` and so on    Take again   Extracted from the new wiring
    ``ilkrx.scan_chains.txt``      Take again   Chain 9 takes the nine new flops
@@ -368,12 +368,12 @@ What integration must take again, and what stays, is listed below.
    ``ilkrx_shift.sdc``            Take again   The port budgets are set against the clock pin
                                                nearest the mean arrival, which moved to
                                                ``access_wdata[16]_reg/CLK``
-   ``ilkrx.lef``                  Stays        Byte for byte that of release 1.0.1 (run R19)
-   ``ilkrx_func.sdc``             Stays        Byte for byte that of release 1.0.1 (run R19)
+   ``ilkrx.lef``                  Stays        Byte for byte that of release 1.0.1 (run R20)
+   ``ilkrx_func.sdc``             Stays        Byte for byte that of release 1.0.1 (run R20)
    Pin order and outline          Stays        The ECO moves no pin and no cell of the release
    =============================  ===========  ================================================
 
-Scan chain 9 takes the nine new flops after ``cfg_xoff_high[3]_reg`` and
+Scan chain 9 takes the nine new flops after ``cfg_xoff_low[5]_reg`` and
 grows from 432 to 441 flops, so a shift takes 441 cycles. The other chains
 are unchanged.
 
@@ -384,12 +384,16 @@ The figures that changed are listed below.
    ==================================  ================  ================
    Figure                              Release 1.0.1     Release 1.1
    ==================================  ================  ================
-   Setup slack at SS                   +9.5 ps           -266.8 ps (open)
-   Hold slack at FF                    +3.4 ps           +3.9 ps
-   ``clk`` skew at SS, TT, FF          74.0, 54.2, 49.4  75.2, 57.1, 52.0
-   ``clk`` insertion at SS, TT, FF     310.5, 231.1,     311.6, 234.0,
-                                       192.2             194.7
+   Setup slack at SS                   +9.5 ps           +9.6 ps
+   Hold slack at FF                    +3.4 ps           +3.3 ps
+   Setup slack of read data bits 7:0   +40.8 ps          +13.8 ps
+   Port registers against the mean     26.1 ps           25.9 ps
    Flops in scan chain 9               432               441
-   Upper clock tree off M6 and M7      0.000 um          6.781 um (open)
+   Wire length                         600,901 um        601,914 um
    ==================================  ================  ================
 
+The clock tree's skew and insertion at SS, TT and FF, the rule report
+(0.000 um of upper clock tree off M6 and M7), the IR drop (1.70% on the
+worst rail) and the power (109.7 mW at TT) are those of release 1.0.1
+within 0.1 ps, 0.01% and 0.1 mW (run R20). The figures are from run R20 on
+release 1.0.1's build; release 1.1's release run gives the final ones.

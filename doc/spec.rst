@@ -552,35 +552,40 @@ than the held value or when a ``COUNT_CLEAR`` write has bit 7 set. The clear
 is decoded from the access registers of the bridge, as the counters' clears
 are. ``read_peak`` is a read select registered in the cycle of the request,
 like the other selects, and the read multiplexer takes ``buffer_peak`` into
-bits 7:0 of the read data a cycle later.
+bits 7:0 of the read data a cycle later. The ``BUFFER_PEAK`` entry is the
+last of the read multiplexer, so it overrides bits 7:0; the selects are
+decoded from the whole address and never high together, so the order reads
+the same as any other.
 
-The patched RTL synthesizes to 56,133 cells against 55,658. Synthesis is
-flat, so the netlist differs throughout, and only the fan-in cones of the
-registers whose next state changed are copied into the database: the nine
-new flops and the read data flops ``access_rdata[7:0]``, whose cones take the
-new read entry. These cones hold 945 gates and 803 buffers. The gates and
-flops are copied, and the buffers are left to the repair of the routed
-block, which buffers the copied nets for their placed loads. The cells of
-release 1.0.1 that then drive nothing (748) are removed.
+Synthesis is flat, so the netlist of the patched RTL differs throughout.
+The ECO copies only the fan-in cones of the nine new flops (46 gates; the
+14 buffers of synthesis are left out) and puts a select in front of the
+released next state of the read data flops ``access_rdata[7:0]``: with the
+peak entry last, their next state is ``buffer_peak`` when ``read_pending``
+and ``read_peak`` are high, and the released one otherwise, in every state.
+The select takes 18 gates (a NOR2 and an OR2 for the select and its
+inverse, and an inverter and an AO22 for each bit). No cell of release
+1.0.1 is removed.
 
 11.2 Placement, clock and scan
 ------------------------------
 
-Each new cell starts at the mean position of the pins that it connects to
-and is legalized with every cell of release 1.0.1 locked, so none of them
-moves. The new flops are clocked from the nearest leaf net of the released
-tree that reaches ``clk`` through buffers alone, never behind a clock gate,
-with at most two flops above the tree's cluster size of 20 on any leaf. They
+Each new cell starts at the mean position of the pins that it connects to,
+and each AO22 of the select at the read data flop that it feeds, and is
+legalized with every cell of release 1.0.1 locked, so none of them moves.
+The new flops are clocked from the nearest leaf net of the released tree
+that reaches ``clk`` through buffers alone, never behind a clock gate, with
+at most two flops above the tree's cluster size of 20 on any leaf. They
 join scan chain 9 between two ``clk`` flops of the register bank, in the
-order of a nearest-neighbour walk, which adds 11.8 um of scan wiring.
+order of a nearest-neighbour walk.
 
 11.3 Timing
 -----------
 
 The new paths and their depth are given below. The read path keeps the
-release's split of a register read over two cycles: the select is a
-register, and the peak enters the read multiplexer as one more input of
-bits 7:0, as ``STATUS`` does.
+release's split of a register read over two cycles: the selects are
+registers, and the peak enters the read data through one AO22 in front of
+each flop.
 
 .. table:: Paths of the new logic
 
@@ -589,32 +594,32 @@ bits 7:0, as ``STATUS`` does.
    =================================  ==================================================
    Occupancy to ``buffer_peak``       8-bit greater-than, the clear, the load multiplexer
    ``access_*`` to ``buffer_peak``    Address compare and bit 7 of the write data
-   ``buffer_peak`` to read data       Read multiplexer of bits 7:0
-   ``read_peak`` to read data         Read multiplexer of bits 7:0
+   ``buffer_peak`` to read data       Inverter and AO22
+   ``read_peak`` to read data         NOR2 or OR2, and AO22
+   Released read path to read data    Release 1.0.1's read multiplexer, and AO22
    =================================  ==================================================
 
-The logic between flops is no deeper than the release's read path, which
-met 952 ps with 40.8 ps to spare on the flow's extraction of release 1.0.1.
-On run R19's layout, with the flow's extraction, the paths of the new
-register meet 952 ps with room, as the following table gives.
+The paths of the new register are a few gates deep and meet 952 ps with
+hundreds of picoseconds to spare. The released read path into bits 7:0 had
+40.8 ps to spare in release 1.0.1 (``access_rdata[6]``), and the AO22 in
+front of the flop costs about 27 ps of it when it stands beside the flop.
+Run R20 measured the following with the flow's extraction; ``signoff``
+read the same +13.8 ps on the read data.
 
-.. table:: Worst slack of the new paths, run R19
+.. table:: Worst slack of the new paths, run R20
 
-   =================================  ===============  ==============
-   Path                               Setup at SS      Hold at FF
-   =================================  ===============  ==============
-   Occupancy to ``buffer_peak``       +336.8 ps        +39.1 ps
-   ``buffer_peak`` to read data       +214.5 ps        +8.0 ps
-   ``read_peak`` to read data         +121.0 ps        +32.2 ps
-   Any path to read data bits 7:0     -266.8 ps        +49.5 ps
-   =================================  ===============  ==============
+   ==================================  ===============  ==============
+   Path                                Setup at SS      Hold at FF
+   ==================================  ===============  ==============
+   Occupancy to ``buffer_peak``        +322.4 ps        +42.1 ps
+   From ``buffer_peak``, any endpoint  +353.6 ps        +17.2 ps
+   From ``read_peak``, any endpoint    +590.4 ps        +25.7 ps
+   Any path to read data bits 7:0      +13.8 ps         +39.0 ps
+   ==================================  ===============  ==============
 
-The miss is in the copied read multiplexer, not in the new register: the
-cones of ``access_rdata[7:0]`` read the 48 calendar entries and their
-selects, which lie along the block from its west end, and the copy places
-each gate at the mean of its pins without the buffers that synthesis had
-given them. The worst path runs from ``u_regs.read_calendar[2]_reg`` to
-``access_rdata[4]_reg``. A repair on the routed block's extraction reached
-+5.4 ps, but its changes could not yet be routed (run R19, section 5), so
-release 1.1 is open on this path.
+Run R19 had copied the whole new cone of ``access_rdata[7:0]`` (945 gates)
+at the mean of its pins and missed 952 ps by 266.8 ps in it. The AO22 of
+R20's first placement, at the mean of its pins too, added two nets of 5 to
+6 fF to the released path and missed by 52.3 ps, which is why the select
+starts at the flop.
 

@@ -22,16 +22,16 @@ ilkrx-eco,bench_cycles,3507
 ilkrx-eco,bench_drain_words_per_cycle,7.992
 ilkrx-eco,bench_latency_cycles,10
 ilkrx-eco,bench_payload_words_per_cycle,7.627
-ilkrx-eco,cell_area_um2,8204.46
+ilkrx-eco,cell_area_um2,8198.93
 ilkrx-eco,core_area_um2,20990.8
 ilkrx-eco,die_area_um2,22575.2
 ilkrx-eco,excepted_endpoints,231
 ilkrx-eco,exceptions,12
-ilkrx-eco,hold_slack_ns,0.003863
+ilkrx-eco,hold_slack_ns,0.003302
 ilkrx-eco,max_delays_ns,0.952
 ilkrx-eco,period_ns,0.952
-ilkrx-eco,power_mw,109.761
-ilkrx-eco,setup_slack_ns,-0.266767
-ilkrx-eco,synth_cells,55877
+ilkrx-eco,power_mw,109.726
+ilkrx-eco,setup_slack_ns,0.009646
+ilkrx-eco,synth_cells,55731
 ilkrx-eco,timed_endpoints,30500
-ilkrx-eco,wire_length_um,614897
+ilkrx-eco,wire_length_um,601914

@@ -11,63 +11,50 @@ flat ASAP7 block at 1.05 GHz (952 ps at SS, 0.63 V, 100 C).
 
 ## Status
 
-### Release 1.1 (not released)
+### Release 1.1 (not released yet)
 
 Release 1.1 adds the `BUFFER_PEAK` register (interface datasheet, section
 7.2) as a functional ECO on release 1.0.1's final database: the RTL and
 testbench change is `eco/buffer_peak.patch`, which make applies to a copy of
-the tree, and the scripts in `eco/` copy the fan-in cones of the changed
-registers from the synthesis of the patched RTL into the database, place
-the new cells with every cell of release 1.0.1 locked, route the changed
-nets in rounds and write the views with the released scripts. A repair on
-the routed block's own extraction (`make peak-repair`) is kept apart,
-since its changes cannot yet be routed. `signoff/ilkrx_eco.toml` signs it off
-against the same locked limits, with a frozen table that starts from
-release 1.0.1's final database and goals on the ECO's figures.
+the tree. The scripts in `eco/` copy the fan-in cones of the nine new
+registers from the synthesis of the patched RTL into the database, put a
+select of 18 gates in front of the released next state of the read data
+registers `access_rdata[7:0]` (`eco/select.json`), place the 73 new cells
+with every cell of release 1.0.1 locked, route the changed nets in rounds
+and write the views with the released scripts. `signoff/ilkrx_eco.toml`
+signs it off against the same locked limits, with a frozen table that
+starts from release 1.0.1's final database and goals on the ECO's figures.
 
-Run R19 built the ECO on release 1.0.1's build, not from a fresh clone,
-with the ECO scripts of commits 77dac70 to f56cbde
-(`runs/r19_eco_buffer_peak.rst` gives the sequence), and ran `signoff`
-with `signoff/ilkrx_eco.toml` and every own check on its database. The
-figures below come from that run. `signoff` gave **SIGNOFF FAIL**: 28
-checks passed, and slack and electrical failed (the run came before their
-rows stood in `signoff/pending`). Among the own checks, the rule report
-failed. Open, each with its figure and cause in `signoff/pending`:
+Run R20 (`runs/r20_eco_select.rst`) built the ECO on release 1.0.1's build,
+not from a fresh clone, with the scripts of commit a6275ee, and ran
+`signoff` with `signoff/ilkrx_eco.toml` and every own check on its
+database. The figures below come from that run. Every item of every
+`signoff` check passed, except that slack and electrical failed only
+because run R19's rows for them still stood in `signoff/pending`
+("nothing fails under the pending row"), so the verdict was **SIGNOFF
+FAIL**; the rows were removed after the run (commit db68791), and
+`signoff/pending` is empty. Every own check passed on R20's database, the
+rule report included (0.000 um of upper clock tree off M6 and M7).
 
-- Setup at SS: -266.8 ps on 14 endpoints, all in the copied read
-  multiplexer of `access_rdata[7:0]` (worst from
-  `u_regs.read_calendar[2]_reg`). The new register's own paths have
-  +121 to +337 ps. A repair on the routed block's extraction reached
-  +5.4 ps, but its database could not be routed yet.
-- Slew: 372 pins over 320 ps at SS, on the same copied gates.
-- Rule report: 6.781 um of upper clock tree off M6 and M7 on four nets
-  that the ECO's routing moved; the ECO has no clock trunk stage yet.
+Run R19, the first build of the ECO, had copied the whole new read
+multiplexer of `access_rdata[7:0]` (945 gates) and missed setup by
+266.8 ps; its record stays in `runs/r19_eco_buffer_peak.rst`.
 
-Passing on R19's database: equivalence with the patched netlist, the frozen
-table (pins, pin order, outline, placement and clock tree of release 1.0.1,
-748 swept cells and the nine new flops excepted), routing and LVS with no
-open, hold at every corner, DRC, IR drop (1.73% on the worst rail), power
-(109.8 mW at TT), clocks (port registers 28.2 ps from the mean arrival,
-clock slew 52.4 ps), crossings, constraints, gate simulation of both
-netlists, coverage, mutants, the RTL comparison, the ECO's goals and the
-own checks for reset, SLVT share, clock skew and insertion, utilization, scan shift (16 of 16
-chains, chain 9 now 441 flops), hand-off views and the mutation check of
-the new logic (54 of 54 caught).
-
-The routed layout of R19's ECO database is in `doc/images/eco_route.png`
+The routed layout of R20's ECO database is in `doc/images/eco_route.png`
 (drawn by `flow/ilkrx/picture.tcl` in the patched copy). The release 1.1
-targets are given below for R19's database.
+targets are given below for R20's database.
 
-| Target | Limit | Release 1.1 (R19) | Release 1.0.1 (R18) |
+| Target | Limit | Release 1.1 (R20) | Release 1.0.1 (R18) |
 |---|---|---|---|
-| Setup WNS at SS / hold WNS at FF | 0 ps | **-266.8 ps** (open) / +3.9 ps | +9.5 ps / +3.4 ps |
-| Clock skew / insertion, `clk` at SS | 80 ps / 350 ps | 75.2 ps / 311.6 ps | 74.0 ps / 310.5 ps |
-| Static IR drop | 3% per rail | 1.73% (worst rail) | 1.49% VDD, 1.70% VSS |
-| Power at TT, workload run | -- | 109.8 mW | 109.8 mW |
-| Rule report | clean | **6.781 um** off M6/M7 (open); padding and bands clean | clean |
-| Cells added (goal, from the synthesized patch) | at most 1,757 | 954 (swept 748, resized 0) | -- |
+| Setup WNS at SS / hold WNS at FF | 0 ps | +9.6 ps / +3.3 ps | +9.5 ps / +3.4 ps |
+| Setup slack of read data bits 7:0 at SS | 0 ps | +13.8 ps | +40.8 ps |
+| Clock skew / insertion, `clk` at SS | 80 ps / 350 ps | 74.0 ps / 310.5 ps | 74.0 ps / 310.5 ps |
+| Static IR drop | 3% per rail | 1.70% (worst rail) | 1.49% VDD, 1.70% VSS |
+| Power at TT, workload run | -- | 109.7 mW | 109.8 mW |
+| Rule report | clean | clean: 0.000 um off M6/M7, padding and bands clean | clean |
+| Cells added (goal, from the synthesized patch) | at most 87 | 73 (removed 0, resized 0) | -- |
 | Cells of release 1.0.1 moved (goal) | 0 | 0 | -- |
-| Nets routed again (goal) | at most 4,598 | 3,124 | -- |
+| Nets routed again (goal) | at most 240 | 143 | -- |
 
 What changed from release 1.0.1: the `BUFFER_PEAK` register and its read
 (interface datasheet, sections 7.2 and 8), nine flops in scan chain 9, and
@@ -77,9 +64,9 @@ for byte those of release 1.0.1.
 
 Release 1.1 is not released: it needs one `make signoff` from a fresh clone
 of its release commit, which builds release 1.0.1 and then the ECO, and
-`signoff run --release` on both configurations. That run has not been
-made. The test command (`bash .ci/run`, which now also runs the patched
-bench) passed in a fresh clone of commit 7e45d4f with an empty home.
+`signoff run --release` on both configurations. That run was started from
+a fresh clone of commit db68791 and had not finished when this was
+written.
 
 ### Release 1.0.1
 
@@ -164,15 +151,17 @@ Open:
 
 - No target is open in release 1.0.1, and `signoff/pending` holds no row
   of its configuration.
-- Release 1.1 (section above): setup and slew in the copied read
-  multiplexer and the rule report stand in `signoff/pending`; the repaired
-  ECO database is not yet routable; no release run has been made.
+- Release 1.1 (section above): no target is open on R20's database, but
+  no release run has finished, so release 1.1 is not released.
 - Known weaknesses of release 1.1: the mutation check lists a clear that
   loads 0 as not observable (it differs for one `clk` cycle that no APB read
   can sample) and does not run it; the bench checks some peaks as a range,
   because the output pipeline's read-ahead during a backlog is not given by
-  the datasheet; the ECO's `make` rules have not yet built the ECO from a
-  clean checkout in one run.
+  the datasheet; `make peak-repair` (repair on the routed block's
+  extraction) is kept out of `make signoff` because the router could not
+  route its changes in run R19, and run R20 did not need it; the select in
+  front of the read data was written by hand from the RTL change, and only
+  `signoff`'s equiv and rtl checks and the benches judge it.
 - Known weaknesses: the four-state reset check compares the nine control
   outputs with their reset values during reset and looks for unknowns
   after it, so a flop left out of the reset whose value reaches none of
@@ -294,7 +283,7 @@ SIGNOFF PASS counts as signed off.
 | `make place` | Synthesis, floorplan, global and detailed placement |
 | `make route` | On to scan stitching, clock tree, global and detailed routing |
 | `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`). A stage or pass is run again only when the SHA-256 of one of its inputs changes (stamps in `build/stamps`), so a fresh checkout beside a finished build remakes nothing. Release 1.1's ECO and its sign-off pass follow (`build/passes/peak.status`) |
-| `make peak` | Release 1.1 on a finished release 1.0.1 build: the patched copy in `build/eco/tree`, its synthesis, the cone copy, placement, routing rounds, final views and the path report of the new logic, in `build/eco/build`. `make peak-repair` runs the repair on the routed block's extraction and routes its changes, which the router cannot yet do |
+| `make peak` | Release 1.1 on a finished release 1.0.1 build: the patched copy in `build/eco/tree`, its synthesis, the cone copy and select, placement, routing rounds, final views and the path report of the new logic, in `build/eco/build`. `make peak-repair` runs a repair on the routed block's extraction and routes its changes, which the router could not do in run R19; it is not part of `make signoff` |
 | `make signoff-peak` | `signoff run signoff/ilkrx_eco.toml --record` and every own check in the patched copy, on the ECO's database and views |
 | `make bench-peak`, `make -C build/eco/tree check-peak-mutants` | The patched RTL and bench alone; the mutation check of the new logic |
 | `make signoff-pass` | One sign-off pass on the build as it stands: final views, the whole `signoff` run with `--record`, and the project's own checks (`ECO=1` from the clock trunk stage after the ECO) |

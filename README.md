@@ -66,7 +66,8 @@ Release 1.1 is not released: it needs one `make signoff` from a fresh clone
 of its release commit, which builds release 1.0.1 and then the ECO, and
 `signoff run --release` on both configurations. That run was started from
 a fresh clone of commit db68791 and had not finished when this was
-written.
+written. The test command (`bash .ci/run`, which also runs the patched
+bench) passed in a fresh clone of commit 69969e6 with an empty home.
 
 ### Release 1.0.1
 

@@ -37,6 +37,7 @@ at the last stage reached.
    R18   76435b1, rel. 1.0.1   Sign-off, release   +9.5      0          +3.4    0         0     10,826
    R19   R18 + ECO, f56cbde    Sign-off (ECO)      -266.8    -1.253     +3.9    0         0     10,733
    R20   R18 + ECO, a6275ee    Sign-off (ECO)      +9.6      0          +3.3    0         0     10,727
+   R21   db68791, rel. 1.1     Sign-off, release   +9.6      0          +3.3    0         0     10,727
    ====  ====================  ==================  ========  =========  ======  ========  ====  ===========
 
 A dash means that the run did not reach the stage that gives the figure.
@@ -68,4 +69,8 @@ its own configuration; it is no run from a clean checkout. R20 is the same
 ECO with a select in front of the released read data in place of R19's
 copied read multiplexer, on the same build; it is no run from a clean
 checkout either, and its verdict failed only on R19's pending rows.
+R21 is the release run of release 1.1: ``make signoff`` from a fresh clone
+(both passes SIGNOFF PASS), then ``signoff run --release`` on both
+configurations, of which release 1.0.1's failed on three view faults whose
+copies lacked two Liberty views; its row gives the ECO database.
 R01 is timed on the netlist alone, without wires.

@@ -161,7 +161,8 @@ name    = "views_pin_inward"
 build   = "python3 tests/faults/lef_pin_inward.py"
 command = "make --no-print-directory check-views"
 says    = "1 off the edge or layer: pcs_data[0]"
-needs   = ["build/flow/final.odb", "build/handoff/ilkrx.lef", "build/handoff/ilkrx.v"]
+needs   = ["build/flow/final.odb", "build/handoff/ilkrx.lef", "build/handoff/ilkrx.v",
+           "build/handoff/ilkrx_SS.lib", "build/handoff/ilkrx_TT.lib", "build/handoff/ilkrx_FF.lib"]
 release = true
 
 [[fault]]
@@ -169,7 +170,8 @@ name    = "views_band_obs"
 build   = "python3 tests/faults/lef_band_obs.py"
 command = "make --no-print-directory check-views"
 says    = "handoff_views: FAIL (lef OBS rectangles in a band"
-needs   = ["build/flow/final.odb", "build/handoff/ilkrx.lef", "build/handoff/ilkrx.v"]
+needs   = ["build/flow/final.odb", "build/handoff/ilkrx.lef", "build/handoff/ilkrx.v",
+           "build/handoff/ilkrx_SS.lib", "build/handoff/ilkrx_TT.lib", "build/handoff/ilkrx_FF.lib"]
 release = true
 
 [[fault]]
@@ -177,5 +179,6 @@ name    = "views_liberty_clock"
 build   = "python3 tests/faults/lib_drop_clock.py"
 command = "make --no-print-directory check-views"
 says    = "clk, design.json clk pclk  FAIL"
-needs   = ["build/flow/final.odb", "build/handoff/ilkrx.v", "build/handoff/ilkrx_TT.lib"]
+needs   = ["build/flow/final.odb", "build/handoff/ilkrx.lef", "build/handoff/ilkrx.v",
+           "build/handoff/ilkrx_SS.lib", "build/handoff/ilkrx_TT.lib", "build/handoff/ilkrx_FF.lib"]
 release = true

@@ -62,12 +62,23 @@ the views that integration must take again (integration notes, section
 12). The LEF, the pin order, the outline and the functional SDC are byte
 for byte those of release 1.0.1.
 
-Release 1.1 is not released: it needs one `make signoff` from a fresh clone
-of its release commit, which builds release 1.0.1 and then the ECO, and
-`signoff run --release` on both configurations. That run was started from
-a fresh clone of commit db68791 and had not finished when this was
-written. The test command (`bash .ci/run`, which also runs the patched
-bench) passed in a fresh clone of commit 69969e6 with an empty home.
+Release 1.1 is not released. Run R21 (`runs/r21_release_1_1.rst`) was
+the release run of commit db68791: `make signoff THREADS=8` from a fresh
+clone ran without a stop and exited 0, with **SIGNOFF PASS** for release
+1.0.1's pass (29 passed) and for release 1.1's pass (30 passed), every own
+check passing on the ECO database, and figures equal to R20's in every
+row. Under `signoff run --release`, `signoff/ilkrx_eco.toml` gave
+**SIGNOFF PASS** (31 passed), but `signoff/ilkrx.toml` gave **SIGNOFF
+FAIL** on `faults`: the copies in which `signoff` runs the three hand-off
+view faults lack built files over 1 MB, and the SS and FF Liberty views
+(1.05 MB) were not named under those faults' `needs`, so the view check
+failed without the fault. The commit after R21 names all three Liberty
+views there. Since the sign-off configuration is an input of the passes,
+release 1.1 needs a new `make signoff` from a fresh clone of that commit
+and both release runs again. The figures in the table above are R20's
+and equal R21's. The test command (`bash .ci/run`, which also runs the
+patched bench) passed in a fresh clone of commit 69969e6 with an empty
+home.
 
 ### Release 1.0.1
 
@@ -152,8 +163,11 @@ Open:
 
 - No target is open in release 1.0.1, and `signoff/pending` holds no row
   of its configuration.
-- Release 1.1 (section above): no target is open on R20's database, but
-  no release run has finished, so release 1.1 is not released.
+- Release 1.1 (section above): no target is open on the ECO database of
+  R20 and R21, but the release run R21 of release 1.0.1's configuration
+  failed on three view faults whose copies lacked the SS and FF Liberty
+  views; the configuration is corrected, and a new release run is open,
+  so release 1.1 is not released.
 - Known weaknesses of release 1.1: the mutation check lists a clear that
   loads 0 as not observable (it differs for one `clk` cycle that no APB read
   can sample) and does not run it; the bench checks some peaks as a range,

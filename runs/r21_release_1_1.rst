@@ -105,9 +105,13 @@ views. Commit after this run names all three Liberty views under
 ``needs`` of the three view faults. That change is an input of the sign-off
 passes, so release 1.1 needs a new ``make signoff`` from a fresh clone of
 the commit that holds it, and both release runs again; release 1.1 is not
-released by this run. The corrected configuration has not been run: a
-release run runs every check, so ``--only faults`` with ``--release`` is
-refused, and no release run with it has been made.
+released by this run. A release run runs every check (``--only`` with
+``--release`` is refused), so the corrected configuration was tried by a
+whole ``signoff run signoff/ilkrx.toml --release -j 14`` on this same
+build, in the clone with only ``signoff/ilkrx.toml`` changed. It gave
+``PASS  faults  12 of 12 items passed`` and ``SIGNOFF PASS ilkrx: 30
+passed; not applicable: frozen, antenna, rebuilt, levels``. That checkout
+was no fresh clone of a commit, so this is no release run.
 
 5 An earlier attempt
 --------------------

@@ -73,7 +73,9 @@ FAIL** on `faults`: the copies in which `signoff` runs the three hand-off
 view faults lack built files over 1 MB, and the SS and FF Liberty views
 (1.05 MB) were not named under those faults' `needs`, so the view check
 failed without the fault. The commit after R21 names all three Liberty
-views there. Since the sign-off configuration is an input of the passes,
+views there; with that change alone, `signoff run
+signoff/ilkrx.toml --release` on R21's build gave SIGNOFF PASS (faults
+12 of 12), in a checkout that was no fresh clone. Since the sign-off configuration is an input of the passes,
 release 1.1 needs a new `make signoff` from a fresh clone of that commit
 and both release runs again. The figures in the table above are R20's
 and equal R21's. The test command (`bash .ci/run`, which also runs the

@@ -24,10 +24,19 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/ilkrx/setup.tcl
 # a fresh checkout beside a finished build, then remake nothing.
 STAMP := python3 flow/lib/stamp.py
 
+# The tool versions are values of every stamp, and the thread count is a
+# value of the stamps of the placement and routing stages, whose results
+# depend on it, so a change of tool or of THREADS remakes what it can change.
+tool_version = $(or $(shell $(1) 2>/dev/null | head -1 | tr -c 'A-Za-z0-9.+-' '_'),missing)
+TOOL_VALUES := openroad=$(call tool_version,openroad -version) yosys=$(call tool_version,yosys -V) \
+               signoff=$(call tool_version,signoff --version)
+THREADED_STAGES := floorplan gplace place scan cts groute route eco trunk_pass trunk_alone trunk final \
+                   handoff_SS handoff_TT handoff_FF peak_route peak_repair peak_reroute
+
 # stamp_rule NAME, INPUTS, VALUES
 define stamp_rule
 build/stamps/$(1): FORCE | $(2)
-	@$$(STAMP) $$@ $(3) -- $(2)
+	@$$(STAMP) $$@ $(3) $(TOOL_VALUES) $(if $(filter $(1),$(THREADED_STAGES)),threads=$(THREADS)) -- $(2)
 endef
 
 # ----------------------------------------------------------------------------

@@ -398,5 +398,6 @@ worst rail) and the power (109.7 mW at TT) are those of release 1.0.1
 within 0.1 ps, 0.01% and 0.1 mW (run R20). The figures are from run R20 on
 release 1.0.1's build. Run R21, ``make signoff`` from a fresh clone of
 commit db68791, gave the same figures in every row that ``signoff``
-records; release 1.1 is not released yet (see the README's status), so
-these views are not yet release views.
+records. Run R22, the release run of commit cd00b59, was stopped
+unfinished on a slower machine. Release 1.1 is not released yet (see the
+README's status), so these views are not yet release views.

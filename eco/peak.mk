@@ -54,7 +54,7 @@ endef
 # for its final stage, so they are hashed here and never remade. The ECO's
 # pass below waits for release 1.0.1's last pass.
 build/stamps/peak: FORCE | $(PEAK_BUILD)/flow/cone.tcl
-	@$(STAMP) $@ -- $(PEAK_RELEASE) $(PEAK_BUILD)/flow/cone.tcl eco/peak.tcl eco/settings.tcl \
+	@$(STAMP) $@ $(TOOL_VALUES) threads=$(THREADS) -- $(PEAK_RELEASE) $(PEAK_BUILD)/flow/cone.tcl eco/peak.tcl eco/settings.tcl \
 	  flow/constraints/ilkrx_func.sdc $(FLOW_LIB)
 
 $(PEAK_BUILD)/flow/peak_placed.odb: build/stamps/peak | $(PEAK_TREE)/tree.done

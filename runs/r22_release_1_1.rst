@@ -1,0 +1,86 @@
+.. ============================================================================
+.. r22_release_1_1.rst -- second release run of 1.1 (commit cd00b59), stopped
+.. ============================================================================
+
+==================================================================
+R22 Release 1.1: release run of commit cd00b59, stopped unfinished
+==================================================================
+
+Commit cd00b59 holds the sign-off configuration corrected after run R21
+(all three Liberty views under ``needs`` of the three hand-off view
+faults) and is otherwise R21's commit db68791 with records and documents
+changed. R22 was to be the release run of release 1.1 at that commit. It
+did not finish, so release 1.1 is not released by it.
+
+1 What ran
+----------
+
+A fresh clone of cd00b59, placed beside the locked limits so that
+``signoff`` compared them, with ``build/`` a link to an empty cache folder,
+ran ``make signoff THREADS=8`` from 18:07:29 by the machine's clock, with
+no hand edit and no change of the checkout. ``signoff`` was version 1.6d,
+OpenROAD 26Q2 and Yosys 0.69+post.
+
+The machine was of another kind than R21's: 15 cores of an AMD EPYC of
+family 23, model 1, in a virtual machine. Each stage took about 2.2 times
+as long as in R21 at the same thread count.
+
+.. table:: Stage times of R22 against R21 (8 threads)
+
+   ==========  ============  ============
+   Stage       R22 (s)       R21 (s)
+   ==========  ============  ============
+   floorplan   30            15
+   gplace      967           417
+   place       187           86
+   scan        99            42
+   cts         281           109
+   groute      617           320
+   route       2,675         1,369
+   eco         2,990         1,283
+   ==========  ============  ============
+
+The first sign-off pass (final stage, hand-off views, ``signoff`` and the
+own checks on the routed block, 19:32 to 20:40) printed the line below and
+recorded ``exit 2``, as in R16, R18 and R21:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ilkrx (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures give setup slack -13.018 ps at SS and hold slack +2.867 ps at
+FF, 55,658 synthesized cells and 600,572 um of wire: the first pass's
+-13.0 ps and +2.9 ps of runs R10, R13, R16 and R18, on a machine of
+another kind.
+
+2 Where it stopped
+------------------
+
+The ECO stage ended at 21:30 and the clock trunk stage's first session
+(all trunk nets, R21's ``trunk passes``) was still running at 22:10, more
+than 40 minutes in, when this record was written. Release 1.0.1's pass,
+the ECO of release 1.1 and its pass were still to come.
+
+At these stage times, ``make signoff`` from a fresh clone takes about
+7.5 to 8 hours on this kind of machine, and the two release runs about one
+hour more: longer than the session that ran it, which ends every run when
+it stops. R22 was therefore stopped unfinished, and nothing of it counts as
+a release run. Release 1.1 still needs one ``make signoff`` from a fresh
+clone of its release commit, followed by both ``signoff run --release``,
+on a machine on which both fit in one session (R21's took 3 h 42 min and
+about half an hour).
+
+3 A change made after this run
+------------------------------
+
+Each stage stamp now also holds the versions of OpenROAD, Yosys and
+``signoff``, and the stamps of the OpenROAD stages (floorplan to hand-off views, the
+ECO stages and the routing of release 1.1's ECO) hold the thread count, so that a build resumed with another tool or another
+``THREADS`` remakes what that can change (it had remade nothing before).
+In a scratch clone, the floorplan stamp was written once at
+``THREADS=4``, was left unchanged by a second make at 4, and changed
+(``changed value threads=8``) at 8; the synthesis stamp did not change
+between 4 and 8; and with the tools off the path the floorplan stamp
+changed to ``openroad=missing``, ``yosys=missing`` and ``signoff=missing``.
+The change is in the Makefile, an input of every sign-off pass, so the
+next release commit is the one that holds it.

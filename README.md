@@ -78,7 +78,23 @@ signoff/ilkrx.toml --release` on R21's build gave SIGNOFF PASS (faults
 12 of 12), in a checkout that was no fresh clone. Since the sign-off configuration is an input of the passes,
 release 1.1 needs a new `make signoff` from a fresh clone of that commit
 and both release runs again. The figures in the table above are R20's
-and equal R21's. The test command (`bash .ci/run`, which also runs the
+and equal R21's.
+
+Run R22 (`runs/r22_release_1_1.rst`) was that new release run, of commit
+cd00b59, and it did not finish. It ran on a machine of a slower kind, on
+which each stage took about 2.2 times as long as in R21, so that `make
+signoff` and the two release runs together take longer than the session
+that ran them; it was stopped unfinished and counts as no release run.
+Its first sign-off pass, before the ECO stage, gave the verdict of R16,
+R18 and R21 (SIGNOFF FAIL on slack only) and the slack of R16 and R18
+(setup -13.0 ps at SS, hold +2.9 ps at FF).
+Release 1.1 needs one `make signoff` from a fresh clone of its release
+commit and both release runs, in one session on a machine on which they
+fit. Since R22, every stage stamp holds the tool versions, and the
+OpenROAD stages' stamps the thread count; that change is in the Makefile,
+an input of every sign-off pass, so the next release commit holds it.
+
+The test command (`bash .ci/run`, which also runs the
 patched bench) passed in a fresh clone of commit 69969e6 with an empty
 home.
 
@@ -168,8 +184,9 @@ Open:
 - Release 1.1 (section above): no target is open on the ECO database of
   R20 and R21, but the release run R21 of release 1.0.1's configuration
   failed on three view faults whose copies lacked the SS and FF Liberty
-  views; the configuration is corrected, and a new release run is open,
-  so release 1.1 is not released.
+  views; the configuration is corrected, and the new release run R22 was
+  stopped unfinished on a slower machine, so a release run is open and
+  release 1.1 is not released.
 - Known weaknesses of release 1.1: the mutation check lists a clear that
   loads 0 as not observable (it differs for one `clk` cycle that no APB read
   can sample) and does not run it; the bench checks some peaks as a range,
@@ -183,10 +200,10 @@ Open:
   outputs with their reset values during reset and looks for unknowns
   after it, so a flop left out of the reset whose value reaches none of
   those outputs during reset is still not seen, and the data outputs, which
-  have no reset value, are not compared. A stage stamp holds no thread count
-  and no tool version, so a change of either remakes nothing, and the
-  copies of the GDS, netlist and scan order into `build/handoff` still
-  follow the date of `final.odb`.
+  have no reset value, are not compared. The copies of the GDS, netlist and
+  scan order into `build/handoff` still follow the date of `final.odb`.
+  The stamps hold the versions that the tools print, not a hash of their
+  files, so a tool rebuilt under the same version remakes nothing.
 
 The clock tree is the tree builder's from each clock pin, with the
 project's own macro clock buffers, clock-gate feed and delay buffers and
@@ -299,7 +316,7 @@ SIGNOFF PASS counts as signed off.
 | `make bench` | `signoff` on the RTL and testbench, with coverage and mutants |
 | `make place` | Synthesis, floorplan, global and detailed placement |
 | `make route` | On to scan stitching, clock tree, global and detailed routing |
-| `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`). A stage or pass is run again only when the SHA-256 of one of its inputs changes (stamps in `build/stamps`), so a fresh checkout beside a finished build remakes nothing. Release 1.1's ECO and its sign-off pass follow (`build/passes/peak.status`) |
+| `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`). A stage or pass is run again only when the SHA-256 of one of its inputs changes, or the version of OpenROAD, Yosys or `signoff`, or for the OpenROAD stages `THREADS` (stamps in `build/stamps`), so a fresh checkout beside a finished build remakes nothing. Release 1.1's ECO and its sign-off pass follow (`build/passes/peak.status`) |
 | `make peak` | Release 1.1 on a finished release 1.0.1 build: the patched copy in `build/eco/tree`, its synthesis, the cone copy and select, placement, routing rounds, final views and the path report of the new logic, in `build/eco/build`. `make peak-repair` runs a repair on the routed block's extraction and routes its changes, which the router could not do in run R19; it is not part of `make signoff` |
 | `make signoff-peak` | `signoff run signoff/ilkrx_eco.toml --record` and every own check in the patched copy, on the ECO's database and views |
 | `make bench-peak`, `make -C build/eco/tree check-peak-mutants` | The patched RTL and bench alone; the mutation check of the new logic |

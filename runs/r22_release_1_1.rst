@@ -56,16 +56,20 @@ another kind.
 2 Where it stopped
 ------------------
 
-The ECO stage ended at 21:30 and the clock trunk stage's first session
-(all trunk nets, R21's ``trunk passes``) was still running at 22:10, more
-than 40 minutes in, when this record was written. Release 1.0.1's pass,
-the ECO of release 1.1 and its pass were still to come.
+The ECO stage ended at 21:30 (2,990 s), and the clock trunk stage's
+session of all trunk nets took 3,053 s (R21: 1,576 s). Its sessions of
+nets alone left 14, 8 and 5 nets off their pin access with no router
+violation, as in R18, and the fourth was running when the build was
+stopped at 22:29, by a kill of its own process group, so that the cores
+could serve the thread count test below. Release 1.0.1's pass, the ECO of
+release 1.1 and its pass had not run.
 
 At these stage times, ``make signoff`` from a fresh clone takes about
 7.5 to 8 hours on this kind of machine, and the two release runs about one
 hour more: longer than the session that ran it, which ends every run when
-it stops. R22 was therefore stopped unfinished, and nothing of it counts as
-a release run. Release 1.1 still needs one ``make signoff`` from a fresh
+it stops. Since the build could not end and be followed by both release runs
+within the session, it was stopped, and nothing of it counts as a
+release run. Release 1.1 still needs one ``make signoff`` from a fresh
 clone of its release commit, followed by both ``signoff run --release``,
 on a machine on which both fit in one session (R21's took 3 h 42 min and
 about half an hour).
@@ -74,13 +78,14 @@ about half an hour).
 ------------------------------
 
 Each stage stamp now also holds the versions of OpenROAD, Yosys and
-``signoff``, and the stamps of the OpenROAD stages (floorplan to hand-off views, the
-ECO stages and the routing of release 1.1's ECO) hold the thread count, so that a build resumed with another tool or another
-``THREADS`` remakes what that can change (it had remade nothing before).
-In a scratch clone, the floorplan stamp was written once at
-``THREADS=4``, was left unchanged by a second make at 4, and changed
-(``changed value threads=8``) at 8; the synthesis stamp did not change
-between 4 and 8; and with the tools off the path the floorplan stamp
-changed to ``openroad=missing``, ``yosys=missing`` and ``signoff=missing``.
-The change is in the Makefile, an input of every sign-off pass, so the
-next release commit is the one that holds it.
+``signoff``, and the stamps of the OpenROAD stages (floorplan to the
+hand-off views, the ECO and trunk stages, and the placement and routing
+of release 1.1's ECO) hold the thread count, so that a build resumed with
+another tool or another ``THREADS`` remakes what that can change (before,
+it remade nothing). In a scratch clone, the floorplan stamp was written
+once at ``THREADS=4``, was left unchanged by a second make at 4, and
+changed (``changed value threads=8``) at 8; the synthesis stamp did not
+change between 4 and 8; and with the tools off the path the floorplan
+stamp changed to ``openroad=missing``, ``yosys=missing`` and
+``signoff=missing``. The change is in the Makefile, an input of every
+sign-off pass, so the next release commit is one that holds it.

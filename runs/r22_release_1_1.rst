@@ -89,3 +89,56 @@ change between 4 and 8; and with the tools off the path the floorplan
 stamp changed to ``openroad=missing``, ``yosys=missing`` and
 ``signoff=missing``. The change is in the Makefile, an input of every
 sign-off pass, so the next release commit is one that holds it.
+
+4 The thread count on this machine
+----------------------------------
+
+Whether a higher ``THREADS`` could bring the release run within a session
+on this kind of machine depends on whether it gives the same databases.
+After the build was stopped, scratch clones of the current commit ran the
+OpenROAD stages again from R22's synthesis netlist and floorplan
+database (``make -o`` on both, so neither was remade), once with
+``THREADS=7`` through global placement and once with ``THREADS=14``
+through detailed routing, beside the test command's run, and their
+databases were compared with R22's (``THREADS=8``) by SHA-256.
+
+.. table:: Databases against R22's at 8 threads
+
+   ==========  ===========  =====================  ==================
+   Stage       7 threads    14 threads             14 threads, time
+   ==========  ===========  =====================  ==================
+   gplace      same bytes   same bytes             1,137 s (R22: 967)
+   place       --           same bytes             208 s (R22: 187)
+   scan        --           same bytes             --
+   cts         --           same bytes             288 s (R22: 281)
+   groute      --           other bytes, see below 754 s (R22: 617)
+   route       --           unfinished, see below  --
+   ==========  ===========  =====================  ==================
+
+The stages up to the clock tree gave the same bytes at 7, 8 and 14
+threads, but took no less time at 14: their long steps run on one or two
+cores (the load average stayed near 1.5 during global placement), and the
+14-thread run shared the machine with the test command's run, so its
+times are an upper bound.
+
+The global routing database at 14 threads differs in its bytes from R22's,
+but every instance has the same place, orientation and master (a dump of
+all 65,127 instances compared equal), the stage's log differs only in the
+thread count and run times, and each of its eight reports (timing, hold,
+corners before and after repair, electrical, area and wire length) is
+byte for byte R22's. Detailed routing at 14 threads was still running
+when this record was written (23:42 by the machine's clock); its first
+three iterations left 17,609, 3,756 and 2,656 violations, as R22's did.
+Whether it ends in R22's routed database was not seen. The test is thus
+undecided: it shows no gain in time for the stages that ran, and it does
+not show that 14 threads give release 1.0.1's routed database.
+
+5 The test command
+------------------
+
+``bash .ci/run`` ran in a fresh clone of the commit with the stamp change
+(b90f644), with an empty home, beside the 14-thread test, and exited 0:
+the model tests (103 passed), the floorplan check, ``signoff --early``,
+and lock, design, bench, coverage and mutants of release 1.0.1 and lock,
+design and bench of release 1.1's patched copy, each PASS (lock not
+applicable, since the clone had no locked limits beside it).

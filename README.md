@@ -94,9 +94,9 @@ fit. Since R22, every stage stamp holds the tool versions, and the
 OpenROAD stages' stamps the thread count; that change is in the Makefile,
 an input of every sign-off pass, so the next release commit holds it.
 
-The test command (`bash .ci/run`, which also runs the
-patched bench) passed in a fresh clone of commit 69969e6 with an empty
-home.
+The test command (`bash .ci/run`, which also runs the patched bench)
+passed in a fresh clone of commit b90f644 with an empty home (R22
+record, section 5).
 
 ### Release 1.0.1
 

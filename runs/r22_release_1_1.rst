@@ -112,7 +112,7 @@ databases were compared with R22's (``THREADS=8``) by SHA-256.
    scan        --           same bytes             --
    cts         --           same bytes             288 s (R22: 281)
    groute      --           other bytes, see below 754 s (R22: 617)
-   route       --           unfinished, see below  --
+   route       --           same DEF, see below    2,147 s (R22: 2,675)
    ==========  ===========  =====================  ==================
 
 The stages up to the clock tree gave the same bytes at 7, 8 and 14
@@ -126,12 +126,22 @@ but every instance has the same place, orientation and master (a dump of
 all 65,127 instances compared equal), the stage's log differs only in the
 thread count and run times, and each of its eight reports (timing, hold,
 corners before and after repair, electrical, area and wire length) is
-byte for byte R22's. Detailed routing at 14 threads was still running
-when this record was written (23:42 by the machine's clock); its first
-three iterations left 17,609, 3,756 and 2,656 violations, as R22's did.
-Whether it ends in R22's routed database was not seen. The test is thus
-undecided: it shows no gain in time for the stages that ran, and it does
-not show that 14 threads give release 1.0.1's routed database.
+byte for byte R22's.
+
+Detailed routing at 14 threads ended at 23:45 by the machine's clock. Its routed DEF is byte for byte R22's, its SPEF differs from R22's only
+in the ``*DATE`` line, each of its nine reports (timing, hold, corners,
+electrical, area, wire length, antenna and the router's violations and
+their count) is byte for byte R22's, and its log differs only in the
+thread count and run times; the database's bytes differ, as at global
+routing. So, on this machine and from the same netlist, 7, 8 and 14
+threads gave the same layout through detailed routing, and 14 threads
+took 20% less time on detailed routing and no less on the other stages.
+The stages after routing (the ECO, trunk and final stages and release
+1.1's ECO) were not run at 14 threads, so it is not shown that a whole
+``make signoff THREADS=14`` gives release 1.0.1's and release 1.1's
+databases; and with three sign-off passes of about an hour each here
+(R22's first took 62 minutes at eight jobs), such a run would still take
+well over six hours on this kind of machine.
 
 5 The test command
 ------------------

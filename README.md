@@ -90,7 +90,9 @@ R18 and R21 (SIGNOFF FAIL on slack only) and the slack of R16 and R18
 (setup -13.0 ps at SS, hold +2.9 ps at FF).
 Release 1.1 needs one `make signoff` from a fresh clone of its release
 commit and both release runs, in one session on a machine on which they
-fit. Since R22, every stage stamp holds the tool versions, and the
+fit. On R22's machine, 7, 8 and 14 threads gave the same layout through
+detailed routing, but 14 threads did not bring the build near that time
+(R22 record, section 4). Since R22, every stage stamp holds the tool versions, and the
 OpenROAD stages' stamps the thread count; that change is in the Makefile,
 an input of every sign-off pass, so the next release commit holds it.
 

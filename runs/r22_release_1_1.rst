@@ -49,9 +49,9 @@ recorded ``exit 2``, as in R16, R18 and R21:
    SIGNOFF FAIL ilkrx (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, record
 
 Its figures give setup slack -13.018 ps at SS and hold slack +2.867 ps at
-FF, 55,658 synthesized cells and 600,572 um of wire: the first pass's
--13.0 ps and +2.9 ps of runs R10, R13, R16 and R18, on a machine of
-another kind.
+FF, 55,658 synthesized cells and 600,572 um of wire: the -13.0 ps of
+the first pass of runs R16 and R18, and the -13.0 ps and +2.9 ps of the
+routed block in runs R10 and R13, on a machine of another kind.
 
 2 Where it stopped
 ------------------

@@ -86,8 +86,8 @@ which each stage took about 2.2 times as long as in R21, so that `make
 signoff` and the two release runs together take longer than the session
 that ran them; it was stopped unfinished and counts as no release run.
 Its first sign-off pass, before the ECO stage, gave the verdict of R16,
-R18 and R21 (SIGNOFF FAIL on slack only) and the slack of R16 and R18
-(setup -13.0 ps at SS, hold +2.9 ps at FF).
+R18 and R21 (SIGNOFF FAIL on slack only) and the setup slack of R16 and
+R18 (-13.0 ps at SS).
 Release 1.1 needs one `make signoff` from a fresh clone of its release
 commit and both release runs, in one session on a machine on which they
 fit. On R22's machine, 7, 8 and 14 threads gave the same layout through

@@ -399,5 +399,8 @@ within 0.1 ps, 0.01% and 0.1 mW (run R20). The figures are from run R20 on
 release 1.0.1's build. Run R21, ``make signoff`` from a fresh clone of
 commit db68791, gave the same figures in every row that ``signoff``
 records. Run R22, the release run of commit cd00b59, was stopped
-unfinished on a slower machine. Release 1.1 is not released yet (see the
-README's status), so these views are not yet release views.
+in its clock trunk stage on a slower machine, and run R23 went on with the
+same command in the same build and gave the same figures in every row
+that ``signoff`` records. Both configurations gave SIGNOFF PASS under ``signoff run
+--release`` on that build, so release 1.1 is released at commit cd00b59
+(see the README's status) and these are its release views.

@@ -152,3 +152,10 @@ the model tests (103 passed), the floorplan check, ``signoff --early``,
 and lock, design, bench, coverage and mutants of release 1.0.1 and lock,
 design and bench of release 1.1's patched copy, each PASS (lock not
 applicable, since the clone had no locked limits beside it).
+
+6 Afterwards
+------------
+
+The build folder and the clone were kept, and run R23 (its own record)
+gave the same ``make signoff THREADS=8`` again in them, so that make went on
+from the stopped stage, and then ran both release runs.

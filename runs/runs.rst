@@ -38,7 +38,8 @@ at the last stage reached.
    R19   R18 + ECO, f56cbde    Sign-off (ECO)      -266.8    -1.253     +3.9    0         0     10,733
    R20   R18 + ECO, a6275ee    Sign-off (ECO)      +9.6      0          +3.3    0         0     10,727
    R21   db68791, rel. 1.1     Sign-off, release   +9.6      0          +3.3    0         0     10,727
-   R22   cd00b59, rel. 1.1     Stopped (ECO st.)   -13.0     -0.013     +2.9    0         0     10,712
+   R22   cd00b59, rel. 1.1     Stopped (trunk)     -13.0     -0.013     +2.9    0         0     10,712
+   R23   cd00b59, R22 resumed  Sign-off, release   +9.6      0          +3.3    0         0     10,727
    ====  ====================  ==================  ========  =========  ======  ========  ====  ===========
 
 A dash means that the run did not reach the stage that gives the figure.
@@ -75,6 +76,9 @@ R21 is the release run of release 1.1: ``make signoff`` from a fresh clone
 configurations, of which release 1.0.1's failed on three view faults whose
 copies lacked two Liberty views; its row gives the ECO database.
 R22 is the release run of commit cd00b59 on a machine of a slower kind,
-stopped unfinished when its session ended; its row gives the first
-sign-off pass, before the ECO stage.
+stopped in its clock trunk stage; its row gives the first sign-off pass,
+before the ECO stage. R23 is the same ``make signoff`` given again in R22's
+clone and build folder, which went on from the stopped stage (both passes
+SIGNOFF PASS), then ``signoff run --release`` on both configurations; its
+row gives the ECO database.
 R01 is timed on the netlist alone, without wires.

@@ -11,45 +11,54 @@ flat ASAP7 block at 1.05 GHz (952 ps at SS, 0.63 V, 100 C).
 
 ## Status
 
-### Release 1.1 (not released yet)
+### Release 1.1
 
-Release 1.1 adds the `BUFFER_PEAK` register (interface datasheet, section
-7.2) as a functional ECO on release 1.0.1's final database: the RTL and
-testbench change is `eco/buffer_peak.patch`, which make applies to a copy of
-the tree. The scripts in `eco/` copy the fan-in cones of the nine new
-registers from the synthesis of the patched RTL into the database, put a
-select of 18 gates in front of the released next state of the read data
-registers `access_rdata[7:0]` (`eco/select.json`), place the 73 new cells
-with every cell of release 1.0.1 locked, route the changed nets in rounds
-and write the views with the released scripts. `signoff/ilkrx_eco.toml`
-signs it off against the same locked limits, with a frozen table that
-starts from release 1.0.1's final database and goals on the ECO's figures.
+**Release 1.1 is commit cd00b59.** It adds the `BUFFER_PEAK` register
+(interface datasheet, section 7.2) as a functional ECO on release 1.0.1's
+final database: the RTL and testbench change is `eco/buffer_peak.patch`,
+which make applies to a copy of the tree. The scripts in `eco/` copy the
+fan-in cones of the nine new registers from the synthesis of the patched
+RTL into the database, put a select of 18 gates in front of the released
+next state of the read data registers `access_rdata[7:0]`
+(`eco/select.json`), place the 73 new cells with every cell of release
+1.0.1 locked, route the changed nets in rounds and write the views with
+the released scripts. `signoff/ilkrx_eco.toml` signs it off against the
+same locked limits, with a frozen table that starts from release 1.0.1's
+final database and goals on the ECO's figures.
 
-Run R20 (`runs/r20_eco_select.rst`) built the ECO on release 1.0.1's build,
-not from a fresh clone, with the scripts of commit a6275ee, and ran
-`signoff` with `signoff/ilkrx_eco.toml` and every own check on its
-database. The figures below come from that run. Every item of every
-`signoff` check passed, except that slack and electrical failed only
-because run R19's rows for them still stood in `signoff/pending`
-("nothing fails under the pending row"), so the verdict was **SIGNOFF
-FAIL**; the rows were removed after the run (commit db68791), and
-`signoff/pending` is empty. Every own check passed on R20's database, the
-rule report included (0.000 um of upper clock tree off M6 and M7).
+Release 1.1 was built by `make signoff THREADS=8` from a fresh clone of
+cd00b59, in two parts: run R22 (`runs/r22_release_1_1.rst`) ran from
+synthesis into the clock trunk stage and was stopped there; run R23
+(`runs/r23_release_1_1.rst`) gave the same command in the same clone and
+build folder, with the same tools and thread count, and make went on from
+the stopped stage, running no earlier stage again. In that build, release
+1.0.1's pass gave **SIGNOFF PASS** (29 passed) and release 1.1's pass
+**SIGNOFF PASS** (30 passed), and every own check passed on the ECO
+database. Then `signoff run --release` gave **SIGNOFF PASS** (31 passed) on
+`signoff/ilkrx_eco.toml` and **SIGNOFF PASS** (30 passed, faults 12 of 12) on `signoff/ilkrx.toml`
+(R23 record, section 5). `signoff/pending` is empty.
 
-Run R19, the first build of the ECO, had copied the whole new read
-multiplexer of `access_rdata[7:0]` (945 gates) and missed setup by
-266.8 ps; its record stays in `runs/r19_eco_buffer_peak.rst`.
+The build is one command given twice, not one uninterrupted run. The
+uninterrupted run of the same build files is R21 (`runs/r21_release_1_1.rst`,
+commit db68791, whose scripts, sources and sign-off configurations differ from
+cd00b59's only in the `needs` of three planted view faults); R23's build left
+`runs/signoff.csv` byte for byte as R21 left it, so both give the same
+figures in every row that `signoff` records. The commits after cd00b59
+change the stage stamps' contents (tool versions and thread count, see
+`make signoff` below) and records, and no recipe; no `make signoff` of a
+later commit has run.
 
-The routed layout of R20's ECO database is in `doc/images/eco_route.png`
-(drawn by `flow/ilkrx/picture.tcl` in the patched copy). The release 1.1
-targets are given below for R20's database.
+The targets of release 1.1 are given below from R23's build (commit
+cd00b59); every figure equals that of run R20, the first build of this
+ECO. The routed layout is in `doc/images/eco_route.png` (drawn by
+`flow/ilkrx/picture.tcl` in the patched copy, run R20).
 
-| Target | Limit | Release 1.1 (R20) | Release 1.0.1 (R18) |
+| Target | Limit | Release 1.1 (R23, cd00b59) | Release 1.0.1 (R18) |
 |---|---|---|---|
 | Setup WNS at SS / hold WNS at FF | 0 ps | +9.6 ps / +3.3 ps | +9.5 ps / +3.4 ps |
 | Setup slack of read data bits 7:0 at SS | 0 ps | +13.8 ps | +40.8 ps |
 | Clock skew / insertion, `clk` at SS | 80 ps / 350 ps | 74.0 ps / 310.5 ps | 74.0 ps / 310.5 ps |
-| Static IR drop | 3% per rail | 1.70% (worst rail) | 1.49% VDD, 1.70% VSS |
+| Static IR drop | 3% per rail | 1.49% VDD, 1.70% VSS | 1.49% VDD, 1.70% VSS |
 | Power at TT, workload run | -- | 109.7 mW | 109.8 mW |
 | Rule report | clean | clean: 0.000 um off M6/M7, padding and bands clean | clean |
 | Cells added (goal, from the synthesized patch) | at most 87 | 73 (removed 0, resized 0) | -- |
@@ -62,39 +71,19 @@ the views that integration must take again (integration notes, section
 12). The LEF, the pin order, the outline and the functional SDC are byte
 for byte those of release 1.0.1.
 
-Release 1.1 is not released. Run R21 (`runs/r21_release_1_1.rst`) was
-the release run of commit db68791: `make signoff THREADS=8` from a fresh
-clone ran without a stop and exited 0, with **SIGNOFF PASS** for release
-1.0.1's pass (29 passed) and for release 1.1's pass (30 passed), every own
-check passing on the ECO database, and figures equal to R20's in every
-row. Under `signoff run --release`, `signoff/ilkrx_eco.toml` gave
-**SIGNOFF PASS** (31 passed), but `signoff/ilkrx.toml` gave **SIGNOFF
-FAIL** on `faults`: the copies in which `signoff` runs the three hand-off
-view faults lack built files over 1 MB, and the SS and FF Liberty views
-(1.05 MB) were not named under those faults' `needs`, so the view check
-failed without the fault. The commit after R21 names all three Liberty
-views there; with that change alone, `signoff run
-signoff/ilkrx.toml --release` on R21's build gave SIGNOFF PASS (faults
-12 of 12), in a checkout that was no fresh clone. Since the sign-off configuration is an input of the passes,
-release 1.1 needs a new `make signoff` from a fresh clone of that commit
-and both release runs again. The figures in the table above are R20's
-and equal R21's.
-
-Run R22 (`runs/r22_release_1_1.rst`) was that new release run, of commit
-cd00b59, and it did not finish. It ran on a machine of a slower kind, on
-which each stage took about 2.2 times as long as in R21, so that `make
-signoff` and the two release runs together take longer than the session
-that ran them; it was stopped unfinished and counts as no release run.
-Its first sign-off pass, before the ECO stage, gave the verdict of R16,
-R18 and R21 (SIGNOFF FAIL on slack only) and the setup slack of R16 and
-R18 (-13.0 ps at SS).
-Release 1.1 needs one `make signoff` from a fresh clone of its release
-commit and both release runs, in one session on a machine on which they
-fit. On R22's machine, 7, 8 and 14 threads gave the same layout through
-detailed routing, but 14 threads did not bring the build near that time
-(R22 record, section 4). Since R22, every stage stamp holds the tool versions, and the
-OpenROAD stages' stamps the thread count; that change is in the Makefile,
-an input of every sign-off pass, so the next release commit holds it.
+Earlier runs of release 1.1: R19, the first build of the ECO, copied the
+whole new read multiplexer of `access_rdata[7:0]` (945 gates) and missed
+setup by 266.8 ps (`runs/r19_eco_buffer_peak.rst`). R20 built the ECO with
+the select on release 1.0.1's build, not from a fresh clone
+(`runs/r20_eco_select.rst`). R21 was the first release run, of db68791:
+`make signoff` from a fresh clone ran without a stop with both passes at
+SIGNOFF PASS, but under `--release` release 1.0.1's configuration failed
+on three planted view faults whose copies lacked the SS and FF Liberty
+views (1.05 MB, over the copies' 1 MB bound); cd00b59 names all three
+views under those faults' `needs`. R22, the release run of cd00b59, ran on
+a machine of a kind about 2.2 times slower, on which `make signoff` from
+empty takes about 7.5 to 8 hours, and was stopped in the clock trunk
+stage; R23 resumed it.
 
 The test command (`bash .ci/run`, which also runs the patched bench)
 passed in a fresh clone of commit b90f644 with an empty home (R22
@@ -111,8 +100,8 @@ compared; frozen, antenna, rebuilt, levels and record not applicable), and
 every own check passed, the rule report included (0.000 um of upper clock
 tree off M6 and M7). The release run gave **SIGNOFF PASS** (30 checks
 passed, all twelve planted faults of the own checks judged, the record
-check passed). `signoff/pending` is empty. Release 1.0.1 is the release
-that the acceptance can take.
+check passed). `signoff/pending` is empty. Release 1.0.1 is the released
+layout on which release 1.1's ECO is made.
 
 Release 1.0 (commit 2f0800d, run R16) stays on record with its verdict: its
 `make signoff` passed, but its rule report found 4.774 um of the upper
@@ -177,18 +166,17 @@ router violations, the scripted ECO stage, the clock trunk stage with its
 repair route, fill, GDS and the hand-off views (GDS, netlist, LEF, Liberty
 and SPEF at SS, TT and FF, SDC of both modes, scan chain order and the rule
 report), the hand-off view check, planted faults for every own check
-(twelve), remaking by content, and release 1.0.1 with the verdict above.
+(twelve), remaking by content, release 1.0.1 and release 1.1 with the verdicts above.
 
 Open:
 
 - No target is open in release 1.0.1, and `signoff/pending` holds no row
   of its configuration.
-- Release 1.1 (section above): no target is open on the ECO database of
-  R20 and R21, but the release run R21 of release 1.0.1's configuration
-  failed on three view faults whose copies lacked the SS and FF Liberty
-  views; the configuration is corrected, and the new release run R22 was
-  stopped unfinished on a slower machine, so a release run is open and
-  release 1.1 is not released.
+- Release 1.1 (section above): no target is open on the ECO database, and
+  `signoff/pending` holds no row of its configuration. Its release build
+  ran in two parts (R22 stopped in the clock trunk stage, R23 resumed it
+  with the same command); an uninterrupted `make signoff` of its build
+  files ran only as R21, at db68791.
 - Known weaknesses of release 1.1: the mutation check lists a clear that
   loads 0 as not observable (it differs for one `clk` cycle that no APB read
   can sample) and does not run it; the bench checks some peaks as a range,

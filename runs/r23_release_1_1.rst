@@ -25,28 +25,27 @@ Both parts ran with the same tools (``signoff`` 1.6d, OpenROAD 26Q2, Yosys
 
 .. table:: What each part ran
 
-   ====================  ============================================================  ========================
-   Part                  Stages                                                        Times (machine clock)
-   ====================  ============================================================  ========================
-   R22, first part       synthesis to detailed routing, first sign-off pass, ECO        Dec 22, 18:07 to 22:29
-                         stage, the clock trunk stage's session of all trunk nets and
-                         three of its sessions of nets alone; stopped in the fourth
-   R23, second part      clock trunk stage from its first session of nets alone,       Dec 23, 00:33 to 04:46
+   ====================  ===============================================================  ========================
+   Part                  Stages                                                           Times (machine clock)
+   ====================  ===============================================================  ========================
+   R22, first part       synthesis to detailed routing, first sign-off pass, ECO stage,   Dec 22, 18:07 to 22:29
+                         the clock trunk stage's session of all trunk nets and three of
+                         its sessions of nets alone; stopped in the fourth
+   R23, second part      clock trunk stage from its first session of nets alone,          Dec 23, 00:33 to 04:46
                          release 1.0.1's final stage, views and sign-off pass, release
                          1.1's ECO, views, sign-off pass and own checks
-   ====================  ============================================================  ========================
+   ====================  ===============================================================  ========================
 
-The stop deleted the stopped stage's unfinished database
+At the stop, make deleted the stopped stage's unfinished database
 (``make: *** Deleting file 'build/flow/trunk_alone.odb'``), so the second
 part made that stage again from its start, from the database of the session
-of all trunk nets. It printed a stamp line only for the stages from the
-sessions of nets alone on; every stage before them kept its stamp and was
-not run again.
+of all trunk nets. Its first command was that stage's own; every stage before it kept its
+stamp and its output and was not run again.
 
 So the build is not one uninterrupted run: it is one command given twice in
 one fresh clone, with a stop between. The only uninterrupted ``make
 signoff`` of release 1.1's build files is run R21, of commit db68791, whose
-files that the build reads differ from cd00b59's only in the ``needs`` of
+scripts, sources and sign-off configurations differ from cd00b59's only in the ``needs`` of
 the three hand-off view faults of ``signoff/ilkrx.toml``; its figures are
 compared below.
 
@@ -54,7 +53,7 @@ compared below.
 -------------
 
 The clock trunk stage's sessions of nets alone left 14, 8, 5, 2, 1 and 0
-nets off their pin access with no router violation, as in R18 and R21.
+nets off their pin access with no router violation, as in R18.
 The log's pass lines of the second part:
 
 .. code-block:: text

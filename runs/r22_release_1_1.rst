@@ -104,16 +104,16 @@ databases were compared with R22's (``THREADS=8``) by SHA-256.
 
 .. table:: Databases against R22's at 8 threads
 
-   ==========  ===========  =====================  ==================
-   Stage       7 threads    14 threads             14 threads, time
-   ==========  ===========  =====================  ==================
-   gplace      same bytes   same bytes             1,137 s (R22: 967)
-   place       --           same bytes             208 s (R22: 187)
-   scan        --           same bytes             --
-   cts         --           same bytes             288 s (R22: 281)
-   groute      --           other bytes, see below 754 s (R22: 617)
-   route       --           same DEF, see below    2,147 s (R22: 2,675)
-   ==========  ===========  =====================  ==================
+   ==========  ===========  ======================  ====================
+   Stage       7 threads    14 threads              14 threads, time
+   ==========  ===========  ======================  ====================
+   gplace      same bytes   same bytes              1,137 s (R22: 967)
+   place       --           same bytes              208 s (R22: 187)
+   scan        --           same bytes              --
+   cts         --           same bytes              288 s (R22: 281)
+   groute      --           other bytes, see below  754 s (R22: 617)
+   route       --           same DEF, see below     2,147 s (R22: 2,675)
+   ==========  ===========  ======================  ====================
 
 The stages up to the clock tree gave the same bytes at 7, 8 and 14
 threads, but took no less time at 14: their long steps run on one or two

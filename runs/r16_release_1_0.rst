@@ -22,14 +22,14 @@ insertion check also runs for ``pclk``.
 
 .. table:: Stage times of R16 (8 threads)
 
-   ===========  ========  ==========  ========  ===========  ========
-   Stage        Time (s)  Stage       Time (s)  Stage        Time (s)
-   ===========  ========  ==========  ========  ===========  ========
-   floorplan    29        cts         155       trunk passes 2,765
-   gplace       685       groute      484       trunk repair 441
-   place        108       route       1,931     final        96
-   scan         64        eco         2,089     hand-off     107 each
-   ===========  ========  ==========  ========  ===========  ========
+   ============  ========  ==========  ========  ============  ========
+   Stage         Time (s)  Stage       Time (s)  Stage         Time (s)
+   ============  ========  ==========  ========  ============  ========
+   floorplan     29        cts         155       trunk passes  2,765
+   gplace        685       groute      484       trunk repair  441
+   place         108       route       1,931     final         96
+   scan          64        eco         2,089     hand-off      107 each
+   ============  ========  ==========  ========  ============  ========
 
 The first sign-off pass ended in SIGNOFF FAIL on slack only (setup -13.0 ps
 at SS), as in R10, R13 and R14. After the ECO and the clock trunk stage:

@@ -402,5 +402,8 @@ records. Run R22, the release run of commit cd00b59, was stopped
 in its clock trunk stage on a slower machine, and run R23 went on with the
 same command in the same build and gave the same figures in every row
 that ``signoff`` records. Both configurations gave SIGNOFF PASS under ``signoff run
---release`` on that build, so release 1.1 is released at commit cd00b59
-(see the README's status) and these are its release views.
+--release`` on that build. A build in two parts is not the one ``make
+signoff`` that a release needs, so release 1.1 is not released: these are
+the views of its candidate, commit cd00b59 (see the README's status), and
+integration should take them as such until release 1.1 is built in one
+run.

@@ -10,7 +10,8 @@ Run R22 (its own record) started ``make signoff THREADS=8`` in a fresh
 clone of commit cd00b59 and was stopped in the clock trunk stage. R23 is
 the same command given again in the same clone, with the same build
 folder, so that make went on from where R22 stopped, followed by both
-release runs. Release 1.1 is commit cd00b59, built by R22 and R23 together.
+release runs. R22 and R23 together built commit cd00b59, the candidate for
+release 1.1; as section 6 says, a build in two parts does not release it.
 
 1 The build in two parts
 ------------------------
@@ -141,10 +142,12 @@ runs ended by 06:00; ``git status`` of the clone was clean afterwards.
 6 Result
 --------
 
-Release 1.1 is commit cd00b59. Its build from a fresh clone, in the two
-parts above, gave SIGNOFF PASS in both configurations' passes, every own
-check passed on the ECO database, and both configurations gave SIGNOFF PASS
-under ``--release``. The weakness of this release run is that it is not one
-uninterrupted ``make signoff``: the stop and the second command are
-written above, and the uninterrupted run of the same build files (R21, at
-db68791) gave the same figures.
+Commit cd00b59's build from a fresh clone, in the two parts above, gave
+SIGNOFF PASS in both configurations' passes, every own check passed on the
+ECO database, and both configurations gave SIGNOFF PASS under
+``--release``. A release of 1.1 is one ``make signoff`` from a fresh clone
+of its release commit, followed by both release runs; this build is one
+command given twice with a stop between, so release 1.1 is not released by
+R22 and R23, and stays open with cd00b59 as its candidate. The
+uninterrupted run of the same build files (R21, at db68791) gave the same
+figures, but its release run failed on three planted view faults.

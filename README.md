@@ -13,7 +13,8 @@ flat ASAP7 block at 1.05 GHz (952 ps at SS, 0.63 V, 100 C).
 
 ### Release 1.1
 
-**Release 1.1 is commit cd00b59.** It adds the `BUFFER_PEAK` register
+**Release 1.1 is not released.** Its candidate is commit cd00b59. It adds
+the `BUFFER_PEAK` register
 (interface datasheet, section 7.2) as a functional ECO on release 1.0.1's
 final database: the RTL and testbench change is `eco/buffer_peak.patch`,
 which make applies to a copy of the tree. The scripts in `eco/` copy the
@@ -26,8 +27,10 @@ the released scripts. `signoff/ilkrx_eco.toml` signs it off against the
 same locked limits, with a frozen table that starts from release 1.0.1's
 final database and goals on the ECO's figures.
 
-Release 1.1 was built by `make signoff THREADS=8` from a fresh clone of
-cd00b59, in two parts: run R22 (`runs/r22_release_1_1.rst`) ran from
+A release of 1.1 is one `make signoff` from a fresh clone of its release
+commit, followed by `signoff run --release` on both configurations. That
+has not been done. cd00b59 was built by `make signoff THREADS=8` from a
+fresh clone in two parts: run R22 (`runs/r22_release_1_1.rst`) ran from
 synthesis into the clock trunk stage and was stopped there; run R23
 (`runs/r23_release_1_1.rst`) gave the same command in the same clone and
 build folder, with the same tools and thread count, and make went on from
@@ -36,20 +39,34 @@ the stopped stage, running no earlier stage again. In that build, release
 **SIGNOFF PASS** (30 passed), and every own check passed on the ECO
 database. Then `signoff run --release` gave **SIGNOFF PASS** (31 passed) on
 `signoff/ilkrx_eco.toml` and **SIGNOFF PASS** (30 passed, faults 12 of 12) on `signoff/ilkrx.toml`
-(R23 record, section 5). `signoff/pending` is empty.
+(R23 record, section 5). Since the build is one command given twice, with a
+stop between, and not one run, it does not make the release.
 
-The build is one command given twice, not one uninterrupted run. The
-uninterrupted run of the same build files is R21 (`runs/r21_release_1_1.rst`,
+Why it is open: on the machine kind of runs R22 and R23 (15 cores of an AMD
+EPYC of family 23, model 1), each stage takes about 2.2 times as long as
+in R21, and `make signoff` from empty took 4 h 22 min up to the stop plus
+4 h 13 min after it, about 8.5 hours, with about 1 h 15 min more for the two
+release runs. That is longer than a working session on this machine, at
+whose end every run stops. On the kind of R21, the whole build took 3 h 42
+min. Release 1.1 needs that run on a machine on which it ends within one
+session; it is to be of a commit that holds the change of the stage stamps
+made after R22 (R22 record, section 3), such as the commit of this README. No check of `signoff` fails on the
+candidate, so `signoff/pending` holds no row for it: `signoff` takes only
+rows that name one of its checks, and a row under which nothing fails
+must be removed. The item stands in the open list below.
+
+The uninterrupted run of the same build files is R21 (`runs/r21_release_1_1.rst`,
 commit db68791, whose scripts, sources and sign-off configurations differ from
 cd00b59's only in the `needs` of three planted view faults); R23's build left
 `runs/signoff.csv` byte for byte as R21 left it, so both give the same
 figures in every row that `signoff` records. The commits after cd00b59
 change the stage stamps' contents (tool versions and thread count, see
-`make signoff` below) and records, and no recipe; no `make signoff` of a
-later commit has run.
+`make signoff` below) and records, and no recipe; run R24
+(`runs/r24_head_from_empty.rst`) is `make signoff` of a later commit from
+empty, on the same slow machine kind, to be stopped before its end.
 
-The targets of release 1.1 are given below from R23's build (commit
-cd00b59); every figure equals that of run R20, the first build of this
+The targets of release 1.1's candidate are given below from R23's build
+(commit cd00b59); every figure equals that of run R20, the first build of this
 ECO. The routed layout is in `doc/images/eco_route.png` (drawn by
 `flow/ilkrx/picture.tcl` in the patched copy, run R20).
 
@@ -166,17 +183,21 @@ router violations, the scripted ECO stage, the clock trunk stage with its
 repair route, fill, GDS and the hand-off views (GDS, netlist, LEF, Liberty
 and SPEF at SS, TT and FF, SDC of both modes, scan chain order and the rule
 report), the hand-off view check, planted faults for every own check
-(twelve), remaking by content, release 1.0.1 and release 1.1 with the verdicts above.
+(twelve), remaking by content, release 1.0.1, and release 1.1's ECO with
+the verdicts above (release 1.1 itself is open).
 
 Open:
 
 - No target is open in release 1.0.1, and `signoff/pending` holds no row
   of its configuration.
-- Release 1.1 (section above): no target is open on the ECO database, and
-  `signoff/pending` holds no row of its configuration. Its release build
-  ran in two parts (R22 stopped in the clock trunk stage, R23 resumed it
-  with the same command); an uninterrupted `make signoff` of its build
-  files ran only as R21, at db68791.
+- Release 1.1 is not released (section above). Its candidate cd00b59 was
+  built in two parts (R22 stopped in the clock trunk stage, R23 resumed it
+  with the same command), not by one `make signoff`; on that machine kind
+  the build takes about 8.5 hours, longer than a session. An uninterrupted
+  `make signoff` of its build files ran only as R21, at db68791, whose
+  release run failed on three planted view faults. No target is open on
+  the ECO database, and `signoff/pending` holds no row of its
+  configuration, since no check fails.
 - Known weaknesses of release 1.1: the mutation check lists a clear that
   loads 0 as not observable (it differs for one `clk` cycle that no APB read
   can sample) and does not run it; the bench checks some peaks as a range,

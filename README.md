@@ -62,8 +62,15 @@ cd00b59's only in the `needs` of three planted view faults); R23's build left
 figures in every row that `signoff` records. The commits after cd00b59
 change the stage stamps' contents (tool versions and thread count, see
 `make signoff` below) and records, and no recipe; run R24
-(`runs/r24_head_from_empty.rst`) is `make signoff` of a later commit from
-empty, on the same slow machine kind, to be stopped before its end.
+(`runs/r24_head_from_empty.rst`) ran `make signoff THREADS=8` of commit
+c4e127e, whose build files are this commit's, from empty on the same slow
+machine kind: every output through release 1.0.1's hand-off views equalled
+R22's and R23's (layout, netlists, views and reports; database and GDS
+bytes aside: the databases from global routing on differ in their bytes
+from run to run while their layout does not, and the GDS only in its
+header dates), release 1.0.1's pass gave
+SIGNOFF PASS with the committed record, and the build was stopped in
+release 1.1's ECO, before its pass, so it releases nothing.
 
 The targets of release 1.1's candidate are given below from R23's build
 (commit cd00b59); every figure equals that of run R20, the first build of this

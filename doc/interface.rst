@@ -286,8 +286,8 @@ with error and counts one length error. The count saturates at 16383, so a
 
 A beat that holds at least one data word and arrives with all 128 buffer
 entries in use is dropped and counted. Its control words still act on the
-channel state, framing, CRC and the calendar, but its EOPs are lost, so its
-word 0 does not end a held lane-7 word. Every channel that has a packet open
+channel state, framing, CRC and the calendar, but its EOPs are lost and
+count no framing error, so its word 0 does not end a held lane-7 word. Every channel that has a packet open
 when the beat is dropped, or that opens one in it, is closed and made
 abort-pending, and its later words are discarded until its next SOP. After
 ``rst_n`` every channel is abort-pending.
@@ -323,8 +323,10 @@ one channel. Segment 0 starts at lane 0, and segment s+1 starts at the lane
 after ``seg_last`` of segment s. A new segment starts at every accepted BCW
 whose burst delivers words, so two bursts of one channel in a beat stay two
 segments. Enabled segments are always 0, 0 and 1, or 0,
-1 and 2. ``seg_empty`` is 0 when ``seg_eop`` is 0. Lanes after the last segment
-are undefined. Two segments of one beat may belong to the same channel.
+1 and 2. ``seg_empty`` is 0 when ``seg_eop`` is 0. ``seg_error`` is undefined on
+a segment with neither ``seg_sop`` nor ``seg_eop``. Lanes after the last
+segment, and the fields of a segment whose ``seg_enable`` bit is 0, are
+undefined. Two segments of one beat may belong to the same channel.
 
 5.3 The lane-7 word
 -------------------
@@ -369,7 +371,8 @@ reset-calendar bit set.
 Each channel c has a calendar position ``CAL_ENTRY[c]`` and an enable. An
 enabled channel takes the value of its entry: ``fc_chan_xoff[c]`` is 0 after an
 XON bit and 1 after an XOFF bit. A disabled channel has ``fc_chan_xoff[c]`` at
-0. Every enabled channel reads 1 from ``rst_n`` until its entry first receives
+0. A channel enabled again reads 0 until its entry next receives a bit. Every
+enabled channel reads 1 from ``rst_n`` until its entry first receives
 a bit. ``fc_chan_xoff`` changes 6 cycles after the control word is at
 ``pcs_data``.
 
@@ -379,7 +382,10 @@ a bit. ``fc_chan_xoff`` changes 6 cycles after the control word is at
 ``fc_link_xoff`` rises when the buffer holds ``XOFF_HIGH`` or more entries and
 falls when it holds ``XOFF_LOW`` or fewer. Rising wins when both hold. An
 entry is in use from the second cycle after its beat is at ``pcs_data`` until
-it has been read from the buffer.
+it has been read from the buffer. Entries are read in order, at most one per
+cycle, and none while the output pipeline is full behind a low ``seg_ready``,
+also an entry whose words are all discarded. ``fc_link_xoff`` follows the
+count of entries in use one cycle later.
 
 7 APB
 =====
@@ -388,10 +394,11 @@ it has been read from the buffer.
 ----------
 
 The bridge is an APB slave without wait-free accesses. Every access, read or
-write, holds ``apb_pready`` low until the core has performed it, which takes
-three to five ``pclk`` cycles at 100 MHz. ``apb_pslverr`` is high only for an
-access rejected during a core reset (section 2.2). Reads of unmapped
-addresses return 0 and writes to them are ignored, without error. Byte
+write, holds ``apb_pready`` low for three to five cycles of its access phase
+at 100 MHz while the core performs it. ``apb_pslverr`` is high only for an
+access rejected during a core reset (section 2.2). An address whose bits 1:0
+are not zero is unmapped. Reads of unmapped addresses return 0 and writes to
+them are ignored, without error. Byte
 strobes are not supported.
 
 7.2 Registers
@@ -414,7 +421,7 @@ read 0 and ignore writes. RO registers ignore writes.
    0x018         ``STATUS``          RO    --           [7:0] entries in use, [8] ``fc_link_xoff``,
                                                         [9] calendar in step
    0x01C         ``COUNT_CLEAR``     WO    --           Bit i set clears counter i (i below 7), bit 7 set
-                                                        clears ``BUFFER_PEAK``
+                                                        clears ``BUFFER_PEAK``, reads 0
    0x020         ``FC_XOFF0``        RO    --           ``fc_chan_xoff[31:0]``
    0x024         ``FC_XOFF1``        RO    --           ``fc_chan_xoff[63:32]``
    0x028         ``FC_XOFF2``        RO    --           ``fc_chan_xoff[95:64]``
@@ -444,8 +451,29 @@ so do ``CAL_ENTRY`` offsets of channels N and above. ``COUNT_CRC`` and
 ``COUNT_CHANNEL`` count control words, so one beat can add up to 8.
 ``COUNT_FRAMING`` counts received beats with one or more framing errors.
 ``COUNT_LENGTH`` counts packets and ``COUNT_PACKETS`` counts segments with EOP
-transferred on the bus. Counters take an event one or two cycles after it
-occurs at the ports.
+transferred on the bus.
+
+Each counter takes its event a fixed number of ``clk`` cycles n after it
+occurs at the ports, as given in the table below. A read that samples in
+cycle t + n sees an event whose beat or transfer is at the ports in cycle t.
+The sampling cycle is counted as for entries in use (section 6.2), so a read
+that samples in cycle t + 2 counts in ``STATUS`` an entry whose beat is at
+``pcs_data`` in cycle t.
+
+.. table:: Counter delay
+
+   ================================  ============================  ================================================
+   Counter                           n                             Cycle t
+   ================================  ============================  ================================================
+   ``COUNT_DROP``                    3                             The dropped beat
+   ``COUNT_CHANNEL``                 5                             The beat with the BCW
+   ``COUNT_CRC``, ``COUNT_FRAMING``  6                             The beat with the word
+   ``COUNT_LENGTH``                  7, or 6 when word 0 ends the  The beat with the EOP
+                                     previous beat's lane-7 word
+   ``COUNT_TIMEOUT``                 3                             The last of the ``HOLD_TIMEOUT`` cycles without
+                                                                   a beat
+   ``COUNT_PACKETS``                 2                             The transfer with EOP
+   ================================  ============================  ================================================
 
 8 Concurrent events
 ===================

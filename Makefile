@@ -31,7 +31,7 @@ tool_version = $(or $(shell $(1) 2>/dev/null | head -1 | tr -c 'A-Za-z0-9.+-' '_
 TOOL_VALUES := openroad=$(call tool_version,openroad -version) yosys=$(call tool_version,yosys -V) \
                signoff=$(call tool_version,signoff --version)
 THREADED_STAGES := floorplan gplace place scan cts groute route eco trunk_pass trunk_alone trunk final \
-                   handoff_SS handoff_TT handoff_FF peak_route peak_repair peak_reroute
+                   handoff_SS handoff_TT handoff_FF
 
 # stamp_rule NAME, INPUTS, VALUES
 define stamp_rule
@@ -273,16 +273,11 @@ build/passes/eco.status: build/stamps/pass_eco
 
 # From a clean checkout: the full build and a sign-off pass, then the ECO
 # stage on the routed database with the parasitics of that pass, and the
-# final views and sign-off again; release 1.0.1 is then complete. The
-# BUFFER_PEAK ECO of release 1.1 follows on its final database, with its own
-# sign-off. A stage or pass whose input stamp has not changed is not run
-# again.
-include eco/peak.mk
-
-signoff: build/passes/eco.status build/passes/peak.status
+# final views and sign-off again. A stage or pass whose input stamp has not
+# changed is not run again.
+signoff: build/passes/eco.status
 	@echo "pre-ECO sign-off pass: $$(cat build/passes/pre_eco.status)"
-	@echo "sign-off pass, release 1.0.1: $$(cat build/passes/eco.status)"
-	@echo "sign-off pass, release 1.1: $$(cat build/passes/peak.status)"
+	@echo "sign-off pass: $$(cat build/passes/eco.status)"
 
 # ----------------------------------------------------------------------------
 # Models and testbench
@@ -314,10 +309,9 @@ early: build/flow/gplace.odb
 flow: gplace check-floorplan
 
 # The testbench checks and the flow run side by side, each on its own cores.
-# The bench of release 1.1 runs on the patched copy after release 1.0.1's.
 ci:
 	$(MAKE) test
-	{ $(MAKE) bench THREADS=6 && $(MAKE) bench-peak THREADS=6; } > build/ci_bench.log 2>&1 & bench_job=$$!; \
+	{ $(MAKE) bench THREADS=6; } > build/ci_bench.log 2>&1 & bench_job=$$!; \
 	$(MAKE) flow early THREADS=8; flow_status=$$?; \
 	wait $$bench_job; bench_status=$$?; \
 	cat build/ci_bench.log; \

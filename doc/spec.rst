@@ -193,10 +193,11 @@ The macro has a typical view only, so its timing at SS and FF is derived from
 the kit's own cells. At mid-table the RVT inverters, buffers, gates and flops
 are 1.29 to 1.53 times slower at SS than at TT and 0.70 to 0.83 times as fast
 at FF. The constraints therefore derate the macro's access and setup times by
-1.65 (1.5 times the 10% margin) and its early delays by 0.63 (0.70 times 0.90),
-at every corner. The access of 218 ps at the typical view counts as 360 ps,
-and the setup of 50 ps as 83 ps, which leaves the first compaction level and
-the next read address about 480 ps after uncertainty. Two read paths are
+1.683 (1.53 times 1.10, the slowest class with the 10% margin) and its early
+delays by 0.63 (0.70 times 0.90), at every corner. The access of 218 ps at
+the typical view counts as 367 ps, and the setup of 50 ps as 84 ps, which
+leaves the first compaction level and the next read address about 470 ps
+after uncertainty. Two read paths are
 shaped for this. The first compaction level takes each lane's shift straight
 from the stored prefix parity, with no logic between the macro and the lane
 multiplexers but buffering. The next read address and read enable come from
@@ -245,15 +246,19 @@ channel compares its position with the group being updated.
 -----------
 
 The core is a 4:1 strip between the PCS to the north and the packet buffer to
-the south. Its area is the synthesized cell area plus the 2,528 um2 of the
-nine macros (9 x 8.36 x 33.6 um), divided by the starting utilization of
-0.48. The flow computes it from the linked netlist, so it follows the design.
+the south. Its area was set at RTL freeze as the synthesized cell area plus
+the 2,528 um2 of the nine macros (9 x 8.36 x 33.6 um), divided by the
+starting utilization of 0.48. For the frozen netlist this gave a core of
+290.088 x 72.360 um (5,372 sites by 268 rows) inside a ring of 2.16 um on
+each side, so the die is 294.408 x 76.680 um, or 22,575 um2. The outline
+goal is a die area of at most 22,600 um2, which is that figure rounded up to
+the next 100 um2.
 
-For the frozen netlist this gives a core of 290.088 x 72.360 um inside a
-ring of 2.16 um on each side, so the die is 294.408 x 76.680 um, or 22,575
-um2. The outline goal is a die area of at most 22,600 um2, which is that
-figure rounded up to the next 100 um2. Since the core follows the netlist,
-a netlist whose cell area grows by more than about 0.1% can miss the goal.
+The flow keeps this outline fixed, so that the outline in the LEF that
+integration holds does not move when the netlist changes by a few cells. The
+starting utilization then follows the netlist and must stay within 0.5% of
+48%. The present netlist, with the ``BUFFER_PEAK`` register and the SOP error
+mend, synthesizes to 7,558.2 um2 of cells and starts at 48.1%.
 
 6.2 Placement by data flow
 --------------------------

@@ -74,8 +74,6 @@ if {$cell_property ne "NULL" && $macro_property ne "NULL"} {
   check {abs($utilization - $target_utilization) <= $utilization_window} \
     [format "floorplan utilization %.2f%% (target %.1f%%)" $utilization $target_utilization]
 }
-check {abs($core_utilization * 100.0 - $target_utilization) < 1e-6} \
-  "flow utilization setting $core_utilization"
 set aspect [expr {$core_width / $core_height}]
 check {abs($aspect - $target_aspect) <= $aspect_window} \
   [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]

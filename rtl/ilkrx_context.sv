@@ -613,7 +613,8 @@ module ilkrx_context
       empty_out[burst] = eop_out[burst] ? empty : 3'd0;
       over[burst]      = eop_out[burst] & too_long[burst];
       eop_error        = state[ERROR] | close_bad[burst] | ~format[3] | over[burst];
-      error_out[burst] = (sop_out[burst] & state[ABORT]) | (eop_out[burst] & eop_error);
+      error_out[burst] = (sop_out[burst] & (state[ABORT] | state[ERROR]))
+                       | (eop_out[burst] & eop_error);
       tail[burst]      = deliver[burst] & ~w3_closed[burst];
       framing[burst]   = w3_active[burst] & state[OPEN] & w3_closed[burst] & eop_format[burst]
                        & (reserved | ~w3_had_data[burst]) & ~w3_dropped;

@@ -84,6 +84,7 @@ package ilkrx_pkg;
   localparam logic [11:0] REG_STATUS       = 12'h018;
   localparam logic [11:0] REG_COUNT_CLEAR  = 12'h01C;
   localparam logic [11:0] REG_FC_XOFF0     = 12'h020;
+  localparam logic [11:0] REG_BUFFER_PEAK  = 12'h02C;
   localparam logic [11:0] REG_COUNT_BASE   = 12'h040;
   localparam logic [11:0] REG_CAL_BASE     = 12'h200;
   localparam logic [31:0] ID_VALUE         = 32'h494C4B52;

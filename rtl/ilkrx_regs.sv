@@ -132,6 +132,26 @@ module ilkrx_regs
   end
 
   // ==========================================================================
+  // Buffer high-water mark
+  // ==========================================================================
+
+  // The highest occupancy since the end of the core reset or the last clear.
+  // Bit 7 of a COUNT_CLEAR write clears it; as for the counters, the clear
+  // acts first and the present occupancy is then taken.
+  logic [7:0] buffer_peak;
+  logic       peak_clear;
+
+  assign peak_clear = register_write && (access_address == REG_COUNT_CLEAR) && access_wdata[7];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_peak <= '0;
+    end else if (peak_clear || (occupancy > buffer_peak)) begin
+      buffer_peak <= occupancy;
+    end
+  end
+
+  // ==========================================================================
   // Read
   // ==========================================================================
 
@@ -156,6 +176,7 @@ module ilkrx_regs
   logic [XOFF_WORDS-1:0]    read_xoff;
   logic [COUNTERS-1:0]      read_counter;
   logic [NUM_CHANNELS-1:0]  read_calendar;
+  logic                     read_peak;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -173,6 +194,7 @@ module ilkrx_regs
     read_config[4] <= access_address == REG_WATERMARK;
     read_config[5] <= access_address == REG_HOLD_TIMEOUT;
     read_config[6] <= access_address == REG_STATUS;
+    read_peak      <= access_address == REG_BUFFER_PEAK;
     for (int i = 0; i < XOFF_WORDS; i++) begin
       read_xoff[i] <= access_address == REG_FC_XOFF0 + 12'(4 * i);
     end
@@ -236,6 +258,13 @@ module ilkrx_regs
         read_value[6:0] = cal_entry[8*c +: 7];
         read_value[8]   = cal_entry[8*c + 7];
       end
+    end
+
+    // Last, so that the ECO puts a select in front of the released read
+    // multiplexer of bits 7:0. The selects are one-hot, so the order reads
+    // the same.
+    if (read_peak) begin
+      read_value[7:0] = buffer_peak;
     end
   end
 

@@ -50,6 +50,7 @@ package ilkrx_tb_pkg;
   localparam logic [11:0] REG_FC_XOFF0     = 12'h020;
   localparam logic [11:0] REG_FC_XOFF1     = 12'h024;
   localparam logic [11:0] REG_FC_XOFF2     = 12'h028;
+  localparam logic [11:0] REG_BUFFER_PEAK  = 12'h02C;
   localparam logic [11:0] REG_COUNT_BASE   = 12'h040;
   localparam logic [11:0] REG_CAL_BASE     = 12'h200;
 

@@ -32,15 +32,16 @@ set_timing_derate -late  -net_delay  1.05
 
 # The buffer macro has a typical view only. Its delays and setup times carry
 # the usual 10% margin on top of the kit's corner spread, which is taken
-# from its own cells: SS is up to 1.5 times TT and FF down to 0.70 times TT
+# from its own cells: SS is up to 1.53 times TT and FF down to 0.70 times TT
 # (RVT inverters, buffers, gates and flops at mid-table). One SDC serves
-# every corner, so the late factor is the SS one and the early factor the FF
-# one. Hold times keep 1.10, since a faster macro does not need more hold.
+# every corner, so the late factor is the SS one (1.53 x 1.10 = 1.683) and
+# the early factor the FF one (0.70 x 0.90 = 0.63). Hold times keep 1.10,
+# since a faster macro does not need more hold.
 set buffer_macro [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early -cell_delay 0.63 $buffer_macro
-set_timing_derate -late  -cell_delay 1.65 $buffer_macro
+set_timing_derate -late  -cell_delay 1.683 $buffer_macro
 set_timing_derate -early -cell_check 1.10 $buffer_macro
-set_timing_derate -late  -cell_check 1.65 $buffer_macro
+set_timing_derate -late  -cell_check 1.683 $buffer_macro
 
 # ============================================================================
 # Drivers, loads and mode

@@ -66,10 +66,11 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # An even row count puts VSS on both core edges.
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {2 * int(round(sqrt($core_target / $core_aspect) / (2 * $row_height)))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$site_width * ceil($core_target / $core_height / $site_width)}]
+if {$core_rows % 2 != 0} {
+  error "floorplan: $core_rows rows, an even count is needed"
+}
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 
 set core_box [lmap value [list $core_margin $core_margin \
   [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] {format %.3f $value}]

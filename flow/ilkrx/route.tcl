@@ -82,8 +82,8 @@ if {$step eq "detail"} {
   puts [format "route: %d clock nets, %d guide segments (%.1f um) lifted to the clock layers, %d moved out of a band" \
     $lifted_nets $lifted_segments $lifted_length $lifted_jogs]
 
-  # The smallest decap is two sites wide, so the half-site fillers go in
-  # with them to close the odd gaps.
+  # The smallest decap is four sites wide, so the one- and two-site fillers
+  # go in with them to close the narrower gaps.
   filler_placement [concat $decap_masters $filler_masters]
   global_connect
 

@@ -5,8 +5,9 @@
 # The platform bars SDF* from synthesis, so the swap is made here in the
 # database: DFFHQN becomes SDFH and DFFLQN becomes SDFL. Each scan flop keeps
 # the name, drive, flavour and nets of its flop. SE goes to scan_en. SI is
-# tied low until the chains are stitched after placement, through one tie net
-# that repair_tie_fanout later splits into a tie cell beside each flop.
+# connected to the flop's own QN net, so that it is driven until the chains
+# are stitched after placement; a flop whose QN drives nothing gets a net of
+# its own for this.
 
 set block [ord::get_db_block]
 set db [ord::get_db]

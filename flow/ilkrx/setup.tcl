@@ -17,8 +17,11 @@ set rules_tcl          build/rules/ilkrx_rules.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set core_utilization   0.48
-set core_aspect        4.0
+# The core keeps the outline that joined the limits at RTL freeze (the frozen
+# netlist at 48% as a 4:1 strip), so that the outline in integration's LEF
+# does not move when the netlist changes by a few cells.
+set core_sites         5372
+set core_rows          268
 set core_margin        2.16
 set macro_master       fakeregfile_128x64
 

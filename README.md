@@ -11,9 +11,69 @@ flat ASAP7 block at 1.05 GHz (952 ps at SS, 0.63 V, 100 C).
 
 ## Status
 
+### Present tree
+
+The present tree builds one new layout from the RTL. Against release 1.0.1
+it holds four changes:
+
+- The `BUFFER_PEAK` register (interface datasheet, section 7.2), which
+  release 1.1's candidate added as a functional ECO, is in the RTL and the
+  testbench.
+- `seg_error` on a SOP segment is the packet's error flag at that word
+  (interface datasheet, section 4.2). Release 1.0.1 showed only an abort
+  there, so a packet marked by a bad opening BCW, by a bad-CRC word before
+  its first data word or by a third BCW had `seg_error` at its EOP only.
+- The buffer macro's late delay and setup are derated by 1.683 (1.53 times
+  1.10) in both modes. Release 1.0.1 used 1.65, which carries 7.8% over the
+  slowest cell class instead of the stated 10% (specification, section 4).
+- The floorplan keeps the outline of RTL freeze (specification, section
+  6.1). Sized from the grown netlist, the die would have been 294.732 x
+  76.680 um, 22,600.05 um2, over the outline goal.
+
+**No layout of the present tree is signed off.** On the slow machine kind
+described below, `make signoff` of the release 1.0.1 pipeline takes about
+5 h 20 min from empty, so a release of the present tree needs one such
+uninterrupted run and then `signoff run --release`.
+
+Release 1.1's ECO scripts (`eco/`, `signoff/ilkrx_eco.toml`) are not
+needed by the new layout. They stay in the tree, outside `make signoff` and
+CI, and run at commit 7b4a53a, since their patch is now part of the RTL.
+
+### Closed and open
+
+Closed: specification and interface datasheet, Murphi models, Python
+reference model, the whole RTL at full size, the testbench, constraints
+for both modes with the buffer macro derated for the kit's corner spread,
+the flow (synthesis, floorplan, power grid, scan stitching, clock tree,
+global and detailed routing, the scripted ECO stage, the clock trunk stage,
+fill, GDS and the hand-off views), the hand-off view check, planted faults
+for every own check (twelve), remaking by content, and release 1.0.1.
+
+Open:
+
+- The present tree has no signed-off layout (section above).
+- Release 1.1 is not released, and the present tree supersedes it (section
+  below).
+- Known weaknesses: the four-state reset check compares the nine control
+  outputs with their reset values during reset and looks for unknowns
+  after it, so a flop left out of the reset whose value reaches none of
+  those outputs during reset is still not seen, and the data outputs, which
+  have no reset value, are not compared. The copies of the GDS, netlist and
+  scan order into `build/handoff` still follow the date of `final.odb`.
+  The stamps hold the versions that the tools print, not a hash of their
+  files, so a tool rebuilt under the same version remakes nothing. The
+  bench checks some `BUFFER_PEAK` values as a range, because the output
+  pipeline's read-ahead during a backlog is not given by the datasheet.
+
+The clock tree is the tree builder's from each clock pin, with the
+project's own macro clock buffers, clock-gate feed and delay buffers and
+leaf splits (specification, section 8.2). The RTL changed after the freeze
+once in form only, so that the four-state reset check can compile it, and
+then for the `BUFFER_PEAK` register and the SOP error mend.
+
 ### Release 1.1
 
-**Release 1.1 is not released.** Its candidate is commit cd00b59. It adds
+**Release 1.1 is not released, and the present tree supersedes it.** Its candidate is commit cd00b59. It adds
 the `BUFFER_PEAK` register
 (interface datasheet, section 7.2) as a functional ECO on release 1.0.1's
 final database: the RTL and testbench change is `eco/buffer_peak.patch`,
@@ -113,6 +173,14 @@ The test command (`bash .ci/run`, which also runs the patched bench)
 passed in a fresh clone of commit b90f644 with an empty home (R22
 record, section 5).
 
+Known weaknesses of the candidate: its mutation check lists a clear that
+loads 0 as not observable (it differs for one `clk` cycle that no APB read
+can sample) and does not run it; `make peak-repair` (repair on the routed
+block's extraction) is kept out of its build because the router could not
+route its changes in run R19, and run R20 did not need it; the select in
+front of the read data was written by hand from the RTL change, and only
+`signoff`'s equiv and rtl checks and the benches judge it.
+
 ### Release 1.0.1
 
 **Release 1.0.1 is commit 76435b1**, built in run R18: one uninterrupted
@@ -177,56 +245,6 @@ they differ only where the trunk stage rewired the upper clock nets (run
 R18, section 5). The pictures, the pin and macro tables below and
 `runs/signoff.csv` come from R18 (`runs/r18_release_1_0_1.rst`; release
 1.0 in `runs/r16_release_1_0.rst`).
-
-Closed: specification and interface datasheet, Murphi models, Python
-reference model, the whole RTL at full size (frozen), the testbench (twelve
-runs, all passing; coverage 100% of lines and 99.3% of branches; every
-mutant caught), constraints for both modes with the buffer macro derated
-for the kit's corner spread, synthesis, floorplan, power grid, scan
-stitching (16 chains of 431 to 432 flops, each shifted through in
-simulation of the final netlist), clock tree with the split of wide
-final-level nets, global and detailed routing with no overflow and no
-router violations, the scripted ECO stage, the clock trunk stage with its
-repair route, fill, GDS and the hand-off views (GDS, netlist, LEF, Liberty
-and SPEF at SS, TT and FF, SDC of both modes, scan chain order and the rule
-report), the hand-off view check, planted faults for every own check
-(twelve), remaking by content, release 1.0.1, and release 1.1's ECO with
-the verdicts above (release 1.1 itself is open).
-
-Open:
-
-- No target is open in release 1.0.1, and `signoff/pending` holds no row
-  of its configuration.
-- Release 1.1 is not released (section above). Its candidate cd00b59 was
-  built in two parts (R22 stopped in the clock trunk stage, R23 resumed it
-  with the same command), not by one `make signoff`; on that machine kind
-  the build takes about 8.5 hours, longer than a session. An uninterrupted
-  `make signoff` of its build files ran only as R21, at db68791, whose
-  release run failed on three planted view faults. No target is open on
-  the ECO database, and `signoff/pending` holds no row of its
-  configuration, since no check fails.
-- Known weaknesses of release 1.1: the mutation check lists a clear that
-  loads 0 as not observable (it differs for one `clk` cycle that no APB read
-  can sample) and does not run it; the bench checks some peaks as a range,
-  because the output pipeline's read-ahead during a backlog is not given by
-  the datasheet; `make peak-repair` (repair on the routed block's
-  extraction) is kept out of `make signoff` because the router could not
-  route its changes in run R19, and run R20 did not need it; the select in
-  front of the read data was written by hand from the RTL change, and only
-  `signoff`'s equiv and rtl checks and the benches judge it.
-- Known weaknesses: the four-state reset check compares the nine control
-  outputs with their reset values during reset and looks for unknowns
-  after it, so a flop left out of the reset whose value reaches none of
-  those outputs during reset is still not seen, and the data outputs, which
-  have no reset value, are not compared. The copies of the GDS, netlist and
-  scan order into `build/handoff` still follow the date of `final.odb`.
-  The stamps hold the versions that the tools print, not a hash of their
-  files, so a tool rebuilt under the same version remakes nothing.
-
-The clock tree is the tree builder's from each clock pin, with the
-project's own macro clock buffers, clock-gate feed and delay buffers and
-leaf splits (specification, section 8.2). The RTL changed once after the
-freeze, in form only, so that the four-state reset check can compile it.
 
 ## Pins and macros
 
@@ -311,8 +329,8 @@ a report, a review finding or a failing test.
 | `model/` | Python reference model with pytest tests; `model/murphi/` the Murphi models |
 | `flow/` | Synthesis script, constraints by mode, manufacturability rule script, OpenROAD flow library and block scripts |
 | `checks/` | The project's own checks for targets that `signoff` does not measure |
-| `eco/` | Release 1.1: the `BUFFER_PEAK` patch, the cone copy and ECO scripts, their make rules (`eco/peak.mk`), the frozen table and the mutation check of the new logic |
-| `signoff/` | Sign-off configurations of release 1.0.1 (`ilkrx.toml`) and of the ECO (`ilkrx_eco.toml`), locked limits and the list of open items |
+| `eco/` | Release 1.1's ECO, outside the build: the `BUFFER_PEAK` patch, the cone copy and ECO scripts, their make rules (`eco/peak.mk`), the frozen table and the mutation check of the new logic; they run at commit 7b4a53a |
+| `signoff/` | Sign-off configuration of the block (`ilkrx.toml`), that of release 1.1's ECO (`ilkrx_eco.toml`, outside the build), locked limits and the list of open items |
 | `doc/` | Specification, interface datasheet, design review, models, integration notes |
 | `runs/` | Table of runs, a record of each run that decided something, and `signoff.csv` |
 
@@ -328,16 +346,16 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model tests, `signoff` on lock, design, bench, coverage and mutants, then lock, design and bench of the patched copy of release 1.1, the flow through global placement with its entry checks, `signoff --early` and the floorplan check |
+| `bash .ci/run` | The test command: model tests, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement with its entry checks, `signoff --early` and the floorplan check |
 | `make test` | Python model tests |
 | `make model` | Murphi models (outside CI, about five minutes) |
 | `make bench` | `signoff` on the RTL and testbench, with coverage and mutants |
 | `make place` | Synthesis, floorplan, global and detailed placement |
 | `make route` | On to scan stitching, clock tree, global and detailed routing |
-| `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`). A stage or pass is run again only when the SHA-256 of one of its inputs changes, or the version of OpenROAD, Yosys or `signoff`, or for the OpenROAD stages `THREADS` (stamps in `build/stamps`), so a fresh checkout beside a finished build remakes nothing. Release 1.1's ECO and its sign-off pass follow (`build/passes/peak.status`) |
-| `make peak` | Release 1.1 on a finished release 1.0.1 build: the patched copy in `build/eco/tree`, its synthesis, the cone copy and select, placement, routing rounds, final views and the path report of the new logic, in `build/eco/build`. `make peak-repair` runs a repair on the routed block's extraction and routes its changes, which the router could not do in run R19; it is not part of `make signoff` |
-| `make signoff-peak` | `signoff run signoff/ilkrx_eco.toml --record` and every own check in the patched copy, on the ECO's database and views |
-| `make bench-peak`, `make -C build/eco/tree check-peak-mutants` | The patched RTL and bench alone; the mutation check of the new logic |
+| `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`). A stage or pass is run again only when the SHA-256 of one of its inputs changes, or the version of OpenROAD, Yosys or `signoff`, or for the OpenROAD stages `THREADS` (stamps in `build/stamps`), so a fresh checkout beside a finished build remakes nothing |
+| `make peak` (at commit 7b4a53a) | Release 1.1 on a finished release 1.0.1 build: the patched copy in `build/eco/tree`, its synthesis, the cone copy and select, placement, routing rounds, final views and the path report of the new logic, in `build/eco/build`. `make peak-repair` runs a repair on the routed block's extraction and routes its changes, which the router could not do in run R19; it is not part of `make signoff` |
+| `make signoff-peak` (at commit 7b4a53a) | `signoff run signoff/ilkrx_eco.toml --record` and every own check in the patched copy, on the ECO's database and views |
+| `make bench-peak`, `make -C build/eco/tree check-peak-mutants` (at commit 7b4a53a) | The patched RTL and bench alone; the mutation check of the new logic |
 | `make signoff-pass` | One sign-off pass on the build as it stands: final views, the whole `signoff` run with `--record`, and the project's own checks (`ECO=1` from the clock trunk stage after the ECO) |
 | `make checks`, `make check-views` | The project's own checks on the build as it stands; the hand-off view check alone |
 | `make eco`, `make trunk` | The ECO stage on the routed database (clock split, timing repair, guide lift, detailed route of every net), and the clock trunk stage after it |

@@ -96,10 +96,10 @@ The findings are listed in the following table.
           such a gate would keep its old value through                  clock gates, and the channel context is in ungated
           reset, so a channel could resume a packet after               flops with a synchronous reset
           ``rst_n``
-   DR-23  With a typical-only macro view derated by 10% at    Serious   Macro derated by 1.65 late and 0.63 early. The next  ``signoff`` slack at SS
-          every corner, SS counted a 218 ps access as 240 ps            read address is chosen from two registered
-          where the kit's cells are up to 1.5 times slower.             candidates, and the flags entry stores the strip
-          Timed at 1.65, the read enable path failed by 131             mask as prefix parity for R1
+   DR-23  With a typical-only macro view derated by 10% at    Serious   Macro derated by 1.683 late (1.53 x 1.10) and 0.63   ``signoff`` slack at SS
+          every corner, SS counted a 218 ps access as 240 ps            early. The next read address is chosen from two
+          where the kit's cells are up to 1.53 times slower.            registered candidates, and the flags entry stores
+          Timed at 1.65, the read enable path failed by 131             the strip mask as prefix parity for R1
           ps and R1 by 32 ps
    DR-24  Run R11's clock nets above the final level had      Serious   The clock trunk stage routes those nets again after  Runs R12, R13, R15 and
           143.3 um off M6 and M7 against a limit of 0.                  the ECO, with every other net held, M2 to M5         R17, rule report

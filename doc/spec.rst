@@ -539,14 +539,24 @@ integration with the testbench and the mutant check. A later RTL change needs
 a reason from a report, a review finding or a failing test, and names it in
 its commit.
 
+Two functional changes followed the freeze. The ``BUFFER_PEAK`` register
+(section 11), first made as a patch for release 1.1's ECO, was applied to
+the tree as it stands. ``seg_error`` on a SOP segment was mended to take the
+packet's error flag as well as the abort bit (interface datasheet, section
+4.2), because a packet marked by a bad opening BCW, a bad-CRC word or a
+third BCW showed the mark only at its EOP.
+
 11 Release 1.1: buffer high-water mark
 ======================================
 
-Release 1.1 adds the ``BUFFER_PEAK`` register (interface datasheet, section
-7.2) as a functional ECO on the routed database of release 1.0.1. The RTL,
-constraints and flow scripts of release 1.0.1 are unchanged. The change is
-a patch in ``eco/`` that make applies to a copy of the tree, and the ECO
-scripts in ``eco/`` work on release 1.0.1's final database.
+Release 1.1's candidate adds the ``BUFFER_PEAK`` register (interface
+datasheet, section 7.2) as a functional ECO on the routed database of
+release 1.0.1, with the RTL, constraints and flow scripts of release 1.0.1
+unchanged. The change is a patch in ``eco/`` that make applied to a copy of
+the tree, and the ECO scripts in ``eco/`` work on release 1.0.1's final
+database. The present tree holds the patch in its RTL and builds the
+register by synthesis in a new layout, so section 11.1 describes its logic,
+while sections 11.2 and 11.3 hold for the ECO of release 1.1 alone.
 
 11.1 Logic
 ----------

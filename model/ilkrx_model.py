@@ -186,7 +186,6 @@ class ChannelState:
     error: bool = False
     abort_pending: bool = True
     sop_pending: bool = False
-    sop_error: bool = False
     count: int = 0
     serial: int = 0
 
@@ -461,10 +460,11 @@ class IlkrxModel:
         if not state.in_packet:
             return None
 
+        # The SOP word carries the packet's error flag as it stands here
         word = Word(value, burst.channel, state.serial, lane, burst.serial)
         if state.sop_pending:
             word.sop = True
-            word.error = state.sop_error
+            word.error = state.error
             state.sop_pending = False
         state.count += 8
         burst.last_word = word
@@ -521,7 +521,6 @@ class IlkrxModel:
                 self._framing = True
             state.in_packet = True
             state.sop_pending = True
-            state.sop_error = abort
             state.error = abort or not crc_good
             state.abort_pending = False
             state.count = 0

@@ -148,9 +148,23 @@ module ilkrx_tb;
   logic [8:0]   held_empty;
   logic [2:0]   held_error;
 
+  // Segments kept for directed checks
+  typedef struct {
+    int transfer;
+    int channel;
+    bit sop;
+    bit eop;
+    bit error;
+    int words;
+    int empty;
+  } segment_record_t;
+
+  bit              record_segments = 0;
+  segment_record_t recorded[$];
+
   // Comparison state
   int      output_beat     = -1;
-  bit      segment_abort   = 0;
+  bit      sop_error_due   = 0;
   int      suspects[$];
   bit      latency_check   = 0;
   int      latency_max     = 0;
@@ -215,6 +229,17 @@ module ilkrx_tb;
           sop_clean[seg_channel[8*s +: 8]]++;
       end
       words_total[seg_channel[8*s +: 8]] += last - start + 1;
+      if (record_segments) begin
+        segment_record_t record;
+        record.transfer = transfers;
+        record.channel = int'(seg_channel[8*s +: 8]);
+        record.sop = seg_sop[s];
+        record.eop = seg_eop[s];
+        record.error = seg_error[s];
+        record.words = last - start + 1;
+        record.empty = int'(seg_empty[3*s +: 3]);
+        recorded.push_back(record);
+      end
       for (int lane = start; lane <= last; lane++) begin
         word = '0;
         word.data = seg_data[64*lane +: 64];
@@ -297,17 +322,18 @@ module ilkrx_tb;
     if (e.sop && e.aborting)
       aborts_seen++;
 
-    // Segment error flag
+    // Segment error flag. A SOP segment without EOP carries the packet's
+    // error flag at its SOP word. seg_error is undefined on a segment with
+    // neither, so it is not compared there.
     if (a.segment_first)
-      segment_abort = 0;
-    if (e.sop && e.aborting)
-      segment_abort = 1;
+      sop_error_due = e.sop && e.sop_error;
     if (a.segment_last) begin
       if (a.segment_eop)
         check(a.segment_error == e.error, $sformatf("%s: seg_error %0d at EOP, expected %0d", where, a.segment_error, e.error));
-      else if (a.segment_sop && segment_abort)
-        check(a.segment_error, $sformatf("%s: SOP of an aborting packet without seg_error", where));
-      else if (a.segment_error)
+      else if (a.segment_sop)
+        check(a.segment_error == sop_error_due, $sformatf("%s: seg_error %0d on a SOP segment without EOP, expected %0d",
+                                                          where, a.segment_error, sop_error_due));
+      if (a.segment_sop && a.segment_error)
         suspects.push_back(int'(e.packet));
     end
 
@@ -647,10 +673,10 @@ module ilkrx_tb;
     end
   endtask
 
+  // Packets whose SOP segment carried seg_error
   task automatic check_suspects();
     foreach (suspects[i])
-      check(model.packet_failed(suspects[i]),
-            $sformatf("packet %0d had seg_error on a segment without EOP but ended without error", suspects[i]));
+      check(!model.packet_clean(suspects[i]), $sformatf("packet %0d had seg_error at SOP but ended without error", suspects[i]));
     suspects.delete();
   endtask
 
@@ -1095,6 +1121,7 @@ module ilkrx_tb;
                                                               model.counters[i] - start[i], i, hand[i]));
 
     length_after_gap();
+    sop_error_cases();
     final_checks("errors");
   endtask
 
@@ -1132,6 +1159,99 @@ module ilkrx_tb;
       expect_endings($sformatf("errors: length after a gap of %0d", gap), '{5}, '{0, 11, 12}, eops, clean_eops);
     end
     write_max_length(RESET_MAX_LENGTH);
+  endtask
+
+  // ==========================================================================
+  // Error flag on the SOP segment
+  // ==========================================================================
+
+  // Channel 7 has one clean packet, then recording starts for the next
+  task automatic errored_start_begin(string step);
+    segment_record_t seen[$];
+    src.pad();
+    recorded.delete();
+    record_segments = 1;
+    whole_packet(7, 4);
+    send_and_drain(step);
+    foreach (recorded[i])
+      if (recorded[i].channel == 7)
+        seen.push_back(recorded[i]);
+    check(seen.size() == 1 && seen[0].sop && seen[0].eop && !seen[0].error,
+          $sformatf("%s: clean packet of channel 7 not delivered as one segment without seg_error", step));
+    recorded.delete();
+  endtask
+
+  // Five data words, an ICW with EOP format 1110 and two idle ICWs end the
+  // packet, which must start with seg_error in seven words and end with it
+  // in the next output beat
+  task automatic errored_start_end(string step);
+    segment_record_t seen[$];
+    src.random_data(5);
+    src.icw(eop_format(2));
+    src.pad();
+    send_and_drain(step);
+    record_segments = 0;
+
+    foreach (recorded[i])
+      if (recorded[i].channel == 7)
+        seen.push_back(recorded[i]);
+    check(seen.size() == 2, $sformatf("%s: channel 7 has %0d output segments, expected 2", step, seen.size()));
+    if (seen.size() != 2)
+      return;
+    check(seen[0].sop && !seen[0].eop && seen[0].error && seen[0].words == 7,
+          $sformatf("%s: first segment has seg_sop %0d, seg_eop %0d, seg_error %0d in %0d words, expected 1, 0, 1 in 7",
+                    step, seen[0].sop, seen[0].eop, seen[0].error, seen[0].words));
+    check(seen[1].transfer == seen[0].transfer + 1,
+          $sformatf("%s: packet ends %0d output beats after its first, expected 1", step, seen[1].transfer - seen[0].transfer));
+    check(!seen[1].sop && seen[1].eop && seen[1].error && seen[1].words == 5 && seen[1].empty == 2,
+          $sformatf("%s: last segment has seg_sop %0d, seg_eop %0d, seg_error %0d in %0d words, seg_empty %0d, %s", step,
+                    seen[1].sop, seen[1].eop, seen[1].error, seen[1].words, seen[1].empty, "expected 0, 1, 1 in 5, 2"));
+  endtask
+
+  // Beats of each case follow one another in consecutive cycles
+  task automatic sop_error_cases();
+    string step;
+
+    // Bad CRC on the SOP BCW, bit 10 of its CRC field inverted
+    step = "errors: SOP BCW with a bad CRC";
+    errored_start_begin(step);
+    src.bcw(7, 1, EOP_NONE, 0, 64'h400);
+    src.random_data(7);
+    errored_start_end(step);
+
+    // Empty SOP burst closed by a bad-CRC ICW, SOP moved to the next burst
+    step = "errors: SOP moved past a bad-CRC ICW";
+    errored_start_begin(step);
+    src.bcw(7, 1, EOP_NONE);
+    src.icw(EOP_NONE, 1);
+    src.pad();
+    src.bcw(7, 0, EOP_NONE);
+    src.random_data(7);
+    errored_start_end(step);
+
+    // Empty SOP burst marked by the third BCW of the next beat
+    step = "errors: SOP moved past a third-BCW mark";
+    errored_start_begin(step);
+    src.bcw(7, 1, EOP_NONE);
+    src.pad();
+    src.bcw(20, 1, EOP_NONE);
+    src.random_data(1);
+    src.bcw(21, 1, EOP_NONE);
+    src.random_data(1);
+    src.bcw(7, 0, EOP_NONE);
+    src.pad();
+    src.bcw(7, 0, EOP_NONE);
+    src.random_data(7);
+    errored_start_end(step);
+
+    // Packets of 20 and 21 end clean
+    src.bcw(20, 0, EOP_NONE);
+    src.random_data(4);
+    src.bcw(21, 0, eop_format(0));
+    src.random_data(4);
+    src.icw(eop_format(0));
+    src.idle_beats(1);
+    send_and_drain("errors: packets of channels 20 and 21");
   endtask
 
   // ==========================================================================

@@ -293,6 +293,7 @@ package ilkrx_tb_model_pkg;
       pending.channel = 8'(channel);
       pending.sop = words[channel] == 0;
       pending.aborting = pending.sop && sop_abort[channel];
+      pending.sop_error = pending.sop && error[channel];
       pending.packet = packet[channel];
       pending.beat = beat;
       pending.lane = 3'(lane);
@@ -484,10 +485,9 @@ package ilkrx_tb_model_pkg;
     // Queries
     // ------------------------------------------------------------------------
 
-    function bit packet_failed(int id);
-      if (!packet_error.exists(id))
-        return 0;
-      return packet_error[id];
+    // A packet still open has not ended clean
+    function bit packet_clean(int id);
+      return packet_error.exists(id) && !packet_error[id];
     endfunction
 
     function bit settled();

@@ -87,6 +87,7 @@ package ilkrx_tb_pkg;
     logic        eop;
     logic [2:0]  empty;
     logic        aborting;
+    logic        sop_error;
     logic        error;
     logic        timeout;
     logic [31:0] packet;

@@ -55,9 +55,8 @@ Open:
 - `signoff`'s rtl check fails on the present tree's routed block (run
   R25, pre-ECO pass): 1,241 of 6,965 registers are not shown equal to the
   RTL, and 1,235 RTL registers find no partner in the netlist, while equiv,
-  the bench and gatesim pass. Its cause is not settled; the row in
-  `signoff/pending` gives the figures and a likely cause (flops named after
-  procedural variables by the new synthesis).
+  the bench and gatesim pass. Its cause is not settled, and the row in
+  `signoff/pending` gives the figures and what has been ruled out.
 - Release 1.1 is not released, and the present tree supersedes it (section
   below).
 - Known weaknesses: the four-state reset check compares the nine control

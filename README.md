@@ -52,11 +52,13 @@ for every own check (twelve), remaking by content, and release 1.0.1.
 Open:
 
 - The present tree has no signed-off layout (section above).
-- `signoff`'s rtl check fails on the present tree's routed block (run
-  R25, pre-ECO pass): 1,241 of 6,965 registers are not shown equal to the
-  RTL, and 1,235 RTL registers find no partner in the netlist, while equiv,
-  the bench and gatesim pass. Its cause is not settled, and the row in
-  `signoff/pending` gives the figures and what has been ruled out.
+- `signoff`'s rtl check failed once in run R25's pre-ECO pass (1,241 of
+  6,965 registers not shown equal to the RTL) and passed on the same
+  database, RTL and tool when run alone (365 s), as on the netlists of
+  every earlier stage. The failing pass ran beside the test command, with
+  more threads than cores, so the check's verdict can depend on the load
+  of the machine (R25 record, section 3). Passes are to run without other
+  jobs beside them.
 - Release 1.1 is not released, and the present tree supersedes it (section
   below).
 - Known weaknesses: the four-state reset check compares the nine control

@@ -258,7 +258,7 @@ The flow keeps this outline fixed, so that the outline in the LEF that
 integration holds does not move when the netlist changes by a few cells. The
 starting utilization then follows the netlist and must stay within 0.5% of
 48%. The present netlist, with the ``BUFFER_PEAK`` register and the SOP error
-mend, synthesizes to 7,558.2 um2 of cells and starts at 48.1%.
+mend, synthesizes to 7,558.2 um2 of cells and starts at 48.05% (run R25).
 
 6.2 Placement by data flow
 --------------------------

@@ -41,6 +41,7 @@ at the last stage reached.
    R22   cd00b59, rel. 1.1     Stopped (trunk)     -13.0     -0.013     +2.9    0         0     10,712
    R23   cd00b59, R22 resumed  Sign-off, 2 parts   +9.6      0          +3.3    0         0     10,727
    R24   c4e127e, from empty   Stopped (ECO 1.1)   +9.5      0          +3.4    0         0     10,826
+   R25   e61ecda, from empty   Stopped (trunk)     -28.8     -0.029     +0.3    0         0     10,687
    ====  ====================  ==================  ========  =========  ======  ========  ====  ===========
 
 A dash means that the run did not reach the stage that gives the figure.
@@ -84,4 +85,7 @@ SIGNOFF PASS), then ``signoff run --release`` on both configurations; its
 row gives the ECO database. Since its build is in two parts, it does not
 release 1.1. R24 is ``make signoff`` of c4e127e from empty on the same machine
 kind, stopped in release 1.1's ECO; its row gives release 1.0.1's pass.
+R25 is the first build of the present tree (new RTL, macro derate 1.683,
+fixed outline), stopped in the clock trunk stage; its row gives the
+pre-ECO pass on the routed block.
 R01 is timed on the netlist alone, without wires.

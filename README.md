@@ -30,10 +30,25 @@ it holds four changes:
   6.1). Sized from the grown netlist, the die would have been 294.732 x
   76.680 um, 22,600.05 um2, over the outline goal.
 
-**No layout of the present tree is signed off.** On the slow machine kind
-described below, `make signoff` of the release 1.0.1 pipeline takes about
-5 h 20 min from empty, so a release of the present tree needs one such
-uninterrupted run and then `signoff run --release`.
+**No layout of the present tree is signed off.** Run R25
+(`runs/r25_new_layout.rst`) built it from commit e61ecda, with the passes
+from f06f0e4, on the slow machine kind described below, and was stopped in
+the clock trunk stage before the session ended. Its figures:
+
+| Target | Limit | Present tree (R25) |
+|---|---|---|
+| Outline | die at most 22,600 um2 | 294.408 x 76.680 um, 22,575 um2; starting utilization 48.05% |
+| Global routing | no overflow | 0 overflow, 34.8% of resources used |
+| Setup WNS at SS, pre-ECO pass | 0 ps | -28.8 ps, one endpoint (`fc_chan_xoff[46]`, a long route from the calendar); buffer macro paths meet with the 1.683 derate |
+| Hold WNS at FF, pre-ECO pass | 0 ps | +0.3 ps |
+| Setup / hold after the ECO stage (flow timing, not `signoff`) | 0 ps | +9.8 ps / +5.6 ps, 0 router violations |
+| `signoff`, pre-ECO pass | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, slack and rtl failed (rtl passed when run alone; Open below) |
+| Clock trunk stage, ECO pass, hand-off views | run | not run (stopped) |
+
+The routed ECO database of R25 is drawn in `doc/images/r25_eco_route.png`.
+On this machine kind, `make signoff` of the present tree takes about 5 to
+5.5 hours from empty, so its release needs one such uninterrupted run, with
+no other job beside it, and then `signoff run --release`.
 
 Release 1.1's ECO scripts (`eco/`, `signoff/ilkrx_eco.toml`) are not
 needed by the new layout. They stay in the tree, outside `make signoff` and
@@ -176,9 +191,11 @@ a machine of a kind about 2.2 times slower, on which `make signoff` from
 empty takes about 7.5 to 8 hours, and was stopped in the clock trunk
 stage; R23 resumed it.
 
-The test command (`bash .ci/run`, which also runs the patched bench)
-passed in a fresh clone of commit b90f644 with an empty home (R22
-record, section 5).
+The test command of that candidate (`bash .ci/run`, which also ran the
+patched bench) passed in a fresh clone of commit b90f644 with an empty home
+(R22 record, section 5). The present test command passed in a fresh clone
+of commit f06f0e4 with an empty home in 42 min 47 s (R25 record, section
+6).
 
 Known weaknesses of the candidate: its mutation check lists a clear that
 loads 0 as not observable (it differs for one `clk` cycle that no APB read

@@ -286,11 +286,12 @@ with error and counts one length error. The count saturates at 16383, so a
 
 A beat that holds at least one data word and arrives with all 128 buffer
 entries in use is dropped and counted. Its control words still act on the
-channel state, framing, CRC and the calendar, but its EOPs are lost and
-count no framing error, so its word 0 does not end a held lane-7 word. Every channel that has a packet open
-when the beat is dropped, or that opens one in it, is closed and made
-abort-pending, and its later words are discarded until its next SOP. After
-``rst_n`` every channel is abort-pending.
+channel state, framing, CRC and the calendar. An EOP in it still ends its
+packet for the framing checks of the later words of the beat, but it is lost
+and counts no framing error, so its word 0 does not end a held lane-7 word.
+Every channel that has a packet open when the beat is dropped, or that opens
+one in it, is closed and made abort-pending, and its later words are discarded
+until its next SOP. After ``rst_n`` every channel is abort-pending.
 
 When a lane-7 data word is held (section 5.3) and no beat arrives within
 ``HOLD_TIMEOUT`` cycles (values below 5 act as 5), the word is delivered with

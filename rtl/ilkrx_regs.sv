@@ -260,9 +260,8 @@ module ilkrx_regs
       end
     end
 
-    // Last, so that the ECO puts a select in front of the released read
-    // multiplexer of bits 7:0. The selects are one-hot, so the order reads
-    // the same.
+    // BUFFER_PEAK, bits 7:0. The selects are one-hot, so the order of the
+    // entries does not change the value read.
     if (read_peak) begin
       read_value[7:0] = buffer_peak;
     end

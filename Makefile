@@ -251,16 +251,16 @@ PASS_SOURCES := $(shell find rtl tb checks signoff tests flow/constraints -type 
                 $(FLOW_LIB) $(wildcard flow/lib/*.py) flow/rules.py flow/check_floorplan.tcl \
                 flow/ilkrx/final.tcl flow/ilkrx/mode_sdc.tcl flow/ilkrx/handoff.tcl design.json Makefile
 
-# The pass on the routed block gives the ECO its parasitics. Its folder and
-# record are kept in build/signoff_pre_eco, and its result is recorded
-# without stopping the build, since the ECO is what closes the block.
+# The ECO reads sign-off's parasitics of the routed block, and its slack
+# report shows what the ECO has to mend. Only those two checks run on the
+# routed block, into build/signoff_pre_eco; every check runs after the ECO.
+# The result is recorded without stopping the build, since the ECO is what
+# closes the block.
 $(eval $(call stamp_rule,pass_pre_eco,build/flow/route.odb $(PASS_SOURCES)))
 build/passes/pre_eco.status: build/stamps/pass_pre_eco
 	@mkdir -p build/passes
-	status=0; $(MAKE) --no-print-directory signoff-pass ECO=0 || status=$$?; \
-	rm -rf build/signoff_pre_eco; \
-	cp -r build/signoff/ilkrx build/signoff_pre_eco; \
-	cp runs/signoff.csv build/signoff_pre_eco/signoff.csv; \
+	$(MAKE) --no-print-directory final ECO=0
+	status=0; $(SIGNOFF) --only parasitics,slack --out build/signoff_pre_eco || status=$$?; \
 	echo "exit $$status" > $@
 
 # A failed pass leaves no status file, so that the next make runs it again.

@@ -376,7 +376,7 @@ SIGNOFF PASS counts as signed off.
 | `make bench` | `signoff` on the RTL and testbench, with coverage and mutants |
 | `make place` | Synthesis, floorplan, global and detailed placement |
 | `make route` | On to scan stitching, clock tree, global and detailed routing |
-| `make signoff` | From a clean checkout: the full build to GDS and a sign-off pass, then the ECO stage on the routed database with that pass's parasitics, the clock trunk stage, and the final views and sign-off again (the first pass's folder and record kept in `build/signoff_pre_eco`). A stage or pass is run again only when the SHA-256 of one of its inputs changes, or the version of OpenROAD, Yosys or `signoff`, or for the OpenROAD stages `THREADS` (stamps in `build/stamps`), so a fresh checkout beside a finished build remakes nothing |
+| `make signoff` | From a clean checkout: the full build to GDS, `signoff`'s parasitics and slack checks on the routed block (folder `build/signoff_pre_eco`), then the ECO stage on the routed database with those parasitics, the clock trunk stage, the final views and a full sign-off pass with every check. A stage or pass is run again only when the SHA-256 of one of its inputs changes, or the version of OpenROAD, Yosys or `signoff`, or for the OpenROAD stages `THREADS` (stamps in `build/stamps`), so a fresh checkout beside a finished build remakes nothing |
 | `make peak` (at commit 7b4a53a) | Release 1.1 on a finished release 1.0.1 build: the patched copy in `build/eco/tree`, its synthesis, the cone copy and select, placement, routing rounds, final views and the path report of the new logic, in `build/eco/build`. `make peak-repair` runs a repair on the routed block's extraction and routes its changes, which the router could not do in run R19; it is not part of `make signoff` |
 | `make signoff-peak` (at commit 7b4a53a) | `signoff run signoff/ilkrx_eco.toml --record` and every own check in the patched copy, on the ECO's database and views |
 | `make bench-peak`, `make -C build/eco/tree check-peak-mutants` (at commit 7b4a53a) | The patched RTL and bench alone; the mutation check of the new logic |

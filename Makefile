@@ -173,11 +173,10 @@ build/flow/trunk_alone.odb: build/stamps/trunk_alone
 	done; \
 	touch $@
 
-build/flow/trunk.odb: export TRUNK_STEP := repair
 $(eval $(call stamp_rule,trunk,build/flow/trunk_alone.odb flow/constraints/ilkrx_func.sdc $(FLOW_LIB) \
-  flow/ilkrx/trunk.tcl))
+  flow/ilkrx/trunk_repair.tcl))
 build/flow/trunk.odb: build/stamps/trunk
-	$(call run_stage,flow/ilkrx/trunk.tcl,trunk)
+	$(call run_stage,flow/ilkrx/trunk_repair.tcl,trunk)
 
 # ----------------------------------------------------------------------------
 # Final layout and hand-off views

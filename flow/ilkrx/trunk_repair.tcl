@@ -19,15 +19,17 @@ file mkdir $dir
 # the session of the passes, it dropped the wires of the nets that had been
 # held.
 #
-# Pin access is computed again here. With the pin access of the ECO's route
-# (-no_pin_access), the router stopped with DRT-1231 in run R26: the scan
-# enable pin of u_rx_pipe.lane_flow[30]_reg had no access point after the
-# trunk sessions.
+# In run R26 this route stopped with DRT-1231 (no access point on the scan
+# enable pin of u_rx_pipe.lane_flow[30]_reg, net net6157), both with the
+# pin access of the ECO's route (-no_pin_access) and with pin access
+# computed again, which found an access point for every pin. The stop is
+# open.
 open_stage trunk_alone
 set_routing_layers -signal $signal_layers
 source $rules_tcl
 
-detailed_route -output_drc $dir/trunk.drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $dir/trunk.drc.rpt -droute_end_iter $route_iterations -verbose 1 \
+  -no_pin_access
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $dir/trunk.antenna.rpt
 

@@ -30,25 +30,42 @@ it holds four changes:
   6.1). Sized from the grown netlist, the die would have been 294.732 x
   76.680 um, 22,600.05 um2, over the outline goal.
 
-**No layout of the present tree is signed off.** Run R25
-(`runs/r25_new_layout.rst`) built it from commit e61ecda, with the passes
-from f06f0e4, on the slow machine kind described below, and was stopped in
-the clock trunk stage before the session ended. Its figures:
+**No layout of the present tree is signed off.** Run R26
+(`runs/r26_present_tree.rst`) is `make signoff THREADS=8` of commit c2d80e0
+from a fresh clone with an empty `build/`, on the slow machine kind
+described below. It passed the ECO stage, the clock trunk stage's passes
+and its sessions of nets alone, which left no upper clock net off the rule
+report's pin access. The stage's repair route, a detailed route of the
+whole block, then stopped with DRT-1231 (no access point on the scan enable
+pin of `u_rx_pipe.lane_flow[30]_reg`), both with the ECO's pin access and,
+at commit 591e5a3, with pin access computed again. The final stage after
+the ECO, the hand-off views and the sign-off pass did not run. Run R25
+(`runs/r25_new_layout.rst`, commit e61ecda) built the same layout up to its
+stop in the trunk passes and gave the same figures. Figures of R26:
 
-| Target | Limit | Present tree (R25) |
+| Target | Limit | Present tree (R26, c2d80e0) |
 |---|---|---|
 | Outline | die at most 22,600 um2 | 294.408 x 76.680 um, 22,575 um2; starting utilization 48.05% |
-| Global routing | no overflow | 0 overflow, 34.8% of resources used |
-| Setup WNS at SS, pre-ECO pass | 0 ps | -28.8 ps, one endpoint (`fc_chan_xoff[46]`, a long route from the calendar); buffer macro paths meet with the 1.683 derate |
-| Hold WNS at FF, pre-ECO pass | 0 ps | +0.3 ps |
+| Global routing | no overflow | 0 overflow |
+| Setup / hold WNS of the routed block, `signoff` slack check | 0 ps | -28.8 ps at SS, one endpoint (`fc_chan_xoff[46]`, a long route from the calendar) / +0.3 ps at FF; buffer macro paths meet with the 1.683 derate |
 | Setup / hold after the ECO stage (flow timing, not `signoff`) | 0 ps | +9.8 ps / +5.6 ps, 0 router violations |
-| `signoff`, pre-ECO pass | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, slack and rtl failed (rtl passed when run alone; Open below) |
-| Clock trunk stage, ECO pass, hand-off views | run | not run (stopped) |
+| Clock trunk stage | upper clock tree on M6 and M7 only | passes took 6,872 s and left 30 nets off their pin access; eleven sessions of nets alone (1,913 s) took that to 0 |
+| Clock trunk repair route | 0 router violations | stopped with DRT-1231 in its first iteration |
+| `signoff` after the ECO, own checks, rule report, hand-off views | SIGNOFF PASS, all pass | not run |
 
-The routed ECO database of R25 is drawn in `doc/images/r25_eco_route.png`.
-On this machine kind, `make signoff` of the present tree takes about 5 to
-5.5 hours from empty, so its release needs one such uninterrupted run, with
-no other job beside it, and then `signoff run --release`.
+The routed ECO database of R25, which R26's ECO stage equals in its
+figures, is drawn in `doc/images/r25_eco_route.png`.
+
+On this machine kind a `make signoff` of the present tree from empty would
+take about seven hours: 1 h 37 min through detailed routing, 7 min for the
+final stage and `signoff`'s parasitics and slack on the routed block, 50 min of ECO, 1 h 55
+min for the clock trunk stage's passes, 32 min for its sessions of nets
+alone, then the final stage, the views and about 75 minutes of
+sign-off. The trunk passes are the stage that grew: on this layout the
+second pass's six groups each ran the router's iterations with a few
+violations that it could not clear (R26 record, section 5). Holding the
+62,249 other nets as special wiring takes only 42 s a group, so the time is
+the router's.
 
 Release 1.1's ECO scripts (`eco/`, `signoff/ilkrx_eco.toml`) are not
 needed by the new layout. They stay in the tree, outside `make signoff` and
@@ -66,7 +83,14 @@ for every own check (twelve), remaking by content, and release 1.0.1.
 
 Open:
 
-- The present tree has no signed-off layout (section above).
+- The present tree has no signed-off layout (section above): the clock
+  trunk stage's repair route stops with DRT-1231 on R26's database.
+- On the slow machine kind, `make signoff` of the present tree from empty
+  takes about seven hours, most of a working session, mainly because of
+  the clock trunk stage's passes (section above). Their second pass left
+  all of its 124 nets outside the windows of their own pins in R25 and
+  R26, at about 1.5 hours; what it gains on the rule report's measure was
+  not measured.
 - `signoff`'s rtl check failed once in run R25's pre-ECO pass (1,241 of
   6,965 registers not shown equal to the RTL) and passed on the same
   database, RTL and tool when run alone (365 s), as on the netlists of
@@ -82,6 +106,10 @@ Open:
   those outputs during reset is still not seen, and the data outputs, which
   have no reset value, are not compared. The copies of the GDS, netlist and
   scan order into `build/handoff` still follow the date of `final.odb`.
+  The ECO stage's stamp hashes the pre-ECO SPEF, whose `*DATE` line
+  changes each time the pre-ECO checks run, so running them again remakes
+  the ECO and every stage after it although the parasitics are the same
+  (R26 record, section 7).
   The stamps hold the versions that the tools print, not a hash of their
   files, so a tool rebuilt under the same version remakes nothing. The
   bench checks some `BUFFER_PEAK` values as a range, because the output

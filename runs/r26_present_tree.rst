@@ -203,7 +203,16 @@ The next commit takes the repair route back to the ECO's pin access, since
 computing it again changed nothing, and writes the stop down as open. A
 way that a note of ``signoff``'s help gives for DRT-1231 on a routed block
 is to destroy the wires of the nets on such pins as well and route them
-again from new guides (incremental global route); it was not tried in R26.
+again from new guides (incremental global route). One trial session on
+R26's ``trunk_alone.odb`` (8 threads, after the records above had landed,
+script not kept in the repository) opened an incremental global route,
+destroyed the wire of ``net6157``, closed it (the net got no guide) and ran
+the repair route with the ECO's pin access. It passed the point of the
+first stop, ended its first two iterations with 3 violations, and stopped
+in the third with DRT-1231 on another pin,
+``u_read_side.u_compact.g_stage1_lane[6].word[27]_reg/D``. So more than one
+pin is without an access point after the trunk sessions, and clearing them
+one net at a time is no fix; why the sessions leave them so was not found.
 
 8 What it shows, and what not
 -----------------------------

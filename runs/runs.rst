@@ -42,7 +42,7 @@ at the last stage reached.
    R23   cd00b59, R22 resumed  Sign-off, 2 parts   +9.6      0          +3.3    0         0     10,727
    R24   c4e127e, from empty   Stopped (ECO 1.1)   +9.5      0          +3.4    0         0     10,826
    R25   e61ecda, from empty   Stopped (trunk)     -28.8     -0.029     +0.3    0         0     10,794
-   R26   c2d80e0, from empty   Trunk, running      -28.8     -0.029     +0.3    0         0     10,794
+   R26   c2d80e0, from empty   Stopped (repair)    -28.8     -0.029     +0.3    0         0     10,794
    ====  ====================  ==================  ========  =========  ======  ========  ====  ===========
 
 A dash means that the run did not reach the stage that gives the figure.
@@ -92,6 +92,6 @@ pre-ECO pass on the routed block; its area is that of its final stage's
 report (the row first gave 10,687 um2, which no report of R25 shows).
 R26 is ``make signoff`` of c2d80e0 from empty, the same tree with the
 pre-ECO pass reduced to the parasitics and slack checks; its row gives
-those checks on the routed block, and it was still running when the row
-was written.
+those checks on the routed block, and it stopped with DRT-1231 in the
+clock trunk stage's repair route.
 R01 is timed on the netlist alone, without wires.

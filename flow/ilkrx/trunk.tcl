@@ -18,19 +18,24 @@ set step $::env(TRUNK_STEP)
 # Trunk passes
 # ----------------------------------------------------------------------------
 
-# The first pass's windows reach half of the rule report's pin access, and
-# the windows of two pins of one net keep trunk_gap apart. Nets that borrow
-# another net's window go again in groups that keep apart, with smaller
-# windows. The windows of a clock gate's pins on two such nets (CLK and
-# GCLK) keep trunk_gap apart too. Pin access comes from the ECO's detailed
-# route.
+# One pass routes every upper clock net, with windows that reach half of
+# the rule report's pin access; the windows of two pins of one net keep
+# trunk_gap apart, and so do the windows of a clock gate's pins on two such
+# nets (CLK and GCLK). Pin access comes from the ECO's detailed route.
+#
+# The nets that borrow another net's window are not routed again with
+# smaller windows: such a second pass (runs R25 to R27) moved none of them
+# inside, took about 1.5 hours, and left shorts that the repair route could
+# not clear (R27 record). The sessions of nets alone below route again, in
+# groups of their own, the nets whose lower-layer wiring leaves the rule
+# report's pin access.
 if {$step eq "pass"} {
   open_stage eco
   set_routing_layers -signal $signal_layers
   source $rules_tcl
   set block [ord::get_db_block]
 
-  set trunk_reaches {0.5 0.25}
+  set trunk_reaches {0.5}
   set trunk_gap 0.08
   lassign [route_clock_trunks $block $rule_bands [lindex $clock_layers 0] $trunk_reaches $trunk_gap \
     {M2 M3 M4 M5} [list -output_drc $dir/trunk_pass.drc.rpt -droute_end_iter $route_iterations \
@@ -70,35 +75,5 @@ if {$step eq "alone"} {
     $violations router violations"
 }
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# The passes hold every other net as special wiring, against which the router
-# checks no corner spacing (run R10: 16 markers on M2 and M3), so one more
-# detailed route of the whole block, with every net on its own routing, finds
-# and clears them. It runs in a session of its own: run in the session of the
-# passes, it dropped the wires of the nets that had been held.
-if {$step eq "repair"} {
-  open_stage trunk_alone
-  set_routing_layers -signal $signal_layers
-  source $rules_tcl
-
-  detailed_route -output_drc $dir/trunk.drc.rpt -droute_end_iter $route_iterations -verbose 1 \
-    -no_pin_access
-  set violations [drt::detailed_route_num_drvs]
-  check_antennas -report_file $dir/trunk.antenna.rpt
-
-  save_stage trunk
-  write_def build/flow/trunk.def
-  set file [open $dir/trunk.drc.count w]
-  puts $file "router violations $violations"
-  close $file
-  puts "trunk: $violations router violations"
-
-  # Timing
-  set ::clock_tree_built 1
-  read_sdc $sdc_func
-  extract_kit_parasitics build/flow/trunk.spef {slow fast}
-  write_corner_timing trunk
-}
+# The repair route of the whole block that follows these sessions is
+# flow/ilkrx/trunk_repair.tcl.

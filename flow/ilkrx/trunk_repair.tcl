@@ -21,16 +21,13 @@ file mkdir $dir
 #
 # The trunk sessions clear the guides of every net that they hold as special
 # wiring, and only the clock nets that they route get guides back (R26's
-# trunk_alone database: 62,057 of 62,249 routed nets without a guide). The
-# router cannot route a net again without its guides: in run R26 this route
-# stopped with DRT-1231 on a pin of the first such net that it had to
-# reroute. The held nets' wires are still the ECO's, so each net without a
-# guide takes back its guides from the ECO's database, and the route stops
+# trunk_alone database: 62,057 of 62,249 routed nets without a guide). A
+# net whose wire is destroyed below is routed again from its guides, so each
+# net without a guide takes back its guides from the ECO's database, whose
+# wires the held nets still have, and the route stops
 # if a net is left without one. The ECO's database is not among the inputs
 # of this stage's stamp; it reaches the stage through the trunk_alone
-# database, which is made from it. flow/ilkrx/trunk.tcl still holds an
-# older copy of this route, without the guides, under TRUNK_STEP=repair;
-# make does not run it.
+# database, which is made from it.
 proc restore_eco_guides {block eco_path} {
   set tech [[$block getDataBase] getTech]
   set eco_db [odb::dbDatabase_create]
@@ -73,13 +70,69 @@ proc restore_eco_guides {block eco_path} {
   puts "trunk repair: $guides guides of $restored nets taken from $eco_path"
 }
 
+# The route can still stop with DRT-1231 on a pin of a net that it did not
+# have to touch: the router finds no access point of the pin in the worker
+# that holds the end of the net's wire on it (run R27). The wire of that net
+# is then destroyed, so that the router routes it again from its guides,
+# and the route runs again, at most eight times. A route that stops for any
+# other reason, or leaves a net without its wire, stops the stage.
+proc routed_net_count {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc destroy_pin_net_wire {block pin} {
+  if {[string match "PIN/*" $pin]} {
+    set bterm [$block findBTerm [string range $pin 4 end]]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  } else {
+    set split [string last "/" $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  }
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "trunk repair: no routed net found for pin $pin"
+  }
+  odb::dbWire_destroy [$net getWire]
+  return [$net getName]
+}
+
 open_stage trunk_alone
 set_routing_layers -signal $signal_layers
 source $rules_tcl
-restore_eco_guides [ord::get_db_block] build/flow/eco.odb
+set block [ord::get_db_block]
+restore_eco_guides $block build/flow/eco.odb
 
-detailed_route -output_drc $dir/trunk.drc.rpt -droute_end_iter $route_iterations -verbose 1 \
-  -no_pin_access
+set rerouted {}
+for {set attempt 1} {1} {incr attempt} {
+  set routed [routed_net_count $block]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $dir/trunk.drc.rpt -droute_end_iter $route_iterations \
+                       -verbose 1 -no_pin_access} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error "trunk repair: detailed route stopped: $message"
+  }
+  if {$attempt == 8} {
+    error "trunk repair: DRT-1231 on $pin in route $attempt, after routing again [join $rerouted {, }]"
+  }
+  if {[routed_net_count $block] != $routed} {
+    error "trunk repair: the stopped route left [routed_net_count $block] of $routed nets with a wire"
+  }
+  set net_name [destroy_pin_net_wire $block $pin]
+  lappend rerouted $net_name
+  puts "trunk repair: route $attempt stopped with DRT-1231 on $pin; wire of net $net_name destroyed"
+}
+puts "trunk repair: $attempt routes, nets routed again from their guides: [llength $rerouted] ([join $rerouted {, }])"
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $dir/trunk.antenna.rpt
 

@@ -103,6 +103,83 @@ proc destroy_pin_net_wire {block pin} {
   return [$net getName]
 }
 
+# A route that ends with violations leaves them where the upper clock nets,
+# which the trunk sessions routed on M6 and M7 around nets held in place,
+# meet a signal net or a rule band (run R27: three shorts on M6 and M7 that
+# 60 iterations did not clear). The wires of the nets that can move without
+# leaving the rule are then destroyed, and the route runs again: every
+# signal net named in a violation, every signal net with an M6 or M7 guide
+# within reroute_margin of one, and every clock net named in a violation
+# whose pins lie within the rule report's pin access (1 um) of one another
+# in x and y, so that wiring between them is pin access. Other clock nets
+# keep their wires. Returns the names of the nets destroyed.
+set reroute_margin 2.0
+proc destroy_violation_nets {block report margin_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($margin_um * $dbu)}]
+  set access [expr {round(1.0 * $dbu)}]
+  set names {}
+  set boxes {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+        [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+    }
+  }
+  close $file
+  if {![llength $boxes]} {
+    error "trunk repair: no violation read from $report"
+  }
+
+  set destroyed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set named [expr {[lsearch -exact $names [$net getName]] >= 0}]
+    if {[$net getSigType] eq "CLOCK"} {
+      if {!$named} {
+        continue
+      }
+      set box [$net getTermBBox]
+      if {[$box dx] >= $access || [$box dy] >= $access} {
+        continue
+      }
+    } elseif {!$named} {
+      set near 0
+      foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ni {M6 M7}} {
+          continue
+        }
+        set guide_box [$guide getBox]
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$guide_box xMin] <= $x1 && [$guide_box xMax] >= $x0 && [$guide_box yMin] <= $y1 \
+                && [$guide_box yMax] >= $y0} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+      if {!$near} {
+        continue
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend destroyed [$net getName]
+  }
+  return $destroyed
+}
+
 open_stage trunk_alone
 set_routing_layers -signal $signal_layers
 source $rules_tcl
@@ -110,6 +187,7 @@ set block [ord::get_db_block]
 restore_eco_guides $block build/flow/eco.odb
 
 set rerouted {}
+set cleared {}
 for {set attempt 1} {1} {incr attempt} {
   set routed [routed_net_count $block]
   utl::teeStringBegin
@@ -117,7 +195,15 @@ for {set attempt 1} {1} {incr attempt} {
                        -verbose 1 -no_pin_access} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
-    break
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations == 0 || [llength $cleared] == 2 || $attempt == 8} {
+      break
+    }
+    set nets [destroy_violation_nets $block $dir/trunk.drc.rpt $reroute_margin]
+    lappend cleared [llength $nets]
+    puts "trunk repair: route $attempt ended with $violations violations; wires of [llength $nets] nets\
+      destroyed: [join $nets {, }]"
+    continue
   }
   if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
     error "trunk repair: detailed route stopped: $message"
@@ -132,7 +218,8 @@ for {set attempt 1} {1} {incr attempt} {
   lappend rerouted $net_name
   puts "trunk repair: route $attempt stopped with DRT-1231 on $pin; wire of net $net_name destroyed"
 }
-puts "trunk repair: $attempt routes, nets routed again from their guides: [llength $rerouted] ([join $rerouted {, }])"
+puts "trunk repair: $attempt routes; nets routed again after DRT-1231: [llength $rerouted]\
+  ([join $rerouted {, }]); nets routed again for violations: [join $cleared { and }]"
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $dir/trunk.antenna.rpt
 

@@ -7,7 +7,9 @@ source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/corners.tcl
 source flow/lib/extract.tcl
+source flow/lib/clock_guides.tcl
 source flow/ilkrx/setup.tcl
+source flow/ilkrx/clock_trunk_route.tcl
 
 set dir build/flow/reports
 file mkdir $dir
@@ -105,21 +107,17 @@ proc destroy_pin_net_wire {block pin} {
 
 # A route that ends with violations leaves them where the upper clock nets,
 # which the trunk sessions routed on M6 and M7 around nets held in place,
-# meet a signal net or a rule band (run R27: three shorts on M6 and M7 that
-# 60 iterations did not clear). The wires of the nets that can move without
-# leaving the rule are then destroyed, and the route runs again: every
-# signal net named in a violation, every signal net with an M6 or M7 guide
-# within reroute_margin of one, and every clock net named in a violation
-# whose pins lie within the rule report's pin access (1 um) of one another
-# in x and y, so that wiring between them is pin access. Other clock nets
-# keep their wires. Returns the names of the nets destroyed.
-set reroute_margin 2.0
-proc destroy_violation_nets {block report margin_um} {
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {round($margin_um * $dbu)}]
-  set access [expr {round(1.0 * $dbu)}]
+# meet a signal net or a rule band (runs R27 and R28: three shorts on M6 and
+# M7 that 60 iterations did not clear). The wires of every net named in a
+# violation are then destroyed, and the route runs again; one such round
+# follows each repair route. In a trial on R27's database this gave 0
+# violations, and the two upper clock nets among them then left the rule
+# report's pin access by 0.512 um, which the sessions of nets alone below
+# take back (R27 record, section 4; R28 record, section 4). Routing again
+# the signal nets within 2 um of the violations as well did not clear them
+# in run R28. Returns the names of the nets destroyed.
+proc destroy_violation_nets {block report} {
   set names {}
-  set boxes {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
@@ -127,111 +125,166 @@ proc destroy_violation_nets {block report margin_um} {
         lappend names $name
       }
     }
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
-        [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
-    }
   }
   close $file
-  if {![llength $boxes]} {
-    error "trunk repair: no violation read from $report"
+  if {![llength $names]} {
+    error "trunk repair: no net named in the violations of $report"
   }
-
-  set destroyed {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set named [expr {[lsearch -exact $names [$net getName]] >= 0}]
-    if {[$net getSigType] eq "CLOCK"} {
-      if {!$named} {
-        continue
-      }
-      set box [$net getTermBBox]
-      if {[$box dx] >= $access || [$box dy] >= $access} {
-        continue
-      }
-    } elseif {!$named} {
-      set near 0
-      foreach guide [$net getGuides] {
-        if {[[$guide getLayer] getName] ni {M6 M7}} {
-          continue
-        }
-        set guide_box [$guide getBox]
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          if {[$guide_box xMin] <= $x1 && [$guide_box xMax] >= $x0 && [$guide_box yMin] <= $y1 \
-                && [$guide_box yMax] >= $y0} {
-            set near 1
-            break
-          }
-        }
-        if {$near} {
-          break
-        }
-      }
-      if {!$near} {
-        continue
-      }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "trunk repair: net $name of $report has no wire"
     }
     odb::dbWire_destroy [$net getWire]
-    lappend destroyed [$net getName]
   }
-  return $destroyed
+  return $names
 }
 
-open_stage trunk_alone
-set_routing_layers -signal $signal_layers
-source $rules_tcl
-set block [ord::get_db_block]
-restore_eco_guides $block build/flow/eco.odb
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
 
-set rerouted {}
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-  set routed [routed_net_count $block]
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $dir/trunk.drc.rpt -droute_end_iter $route_iterations \
-                       -verbose 1 -no_pin_access} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    set violations [drt::detailed_route_num_drvs]
-    if {$violations == 0 || [llength $cleared] == 2 || $attempt == 8} {
+# Routing again the nets around a violation can take an upper clock net
+# off the rule report's pin access, where it changes track through M5 (run
+# R27: 0.192 um). So the stage runs, each in a session of its own: the
+# repair route on the trunk_alone database, then sessions of nets alone
+# on its result until no net is off the pin access (at most six), and, if
+# one of them routed a net, the repair route once more and sessions after
+# it again, up to three repair routes (run R28, section 4: that order on
+# R27's database ended with 0 violations and a clean rule report). This
+# script is the driver and, with TRUNK_REPAIR_STEP set, each step; the
+# steps' output is part of this stage's log.
+
+proc repair_route {block dir} {
+  global route_iterations
+  restore_eco_guides $block build/flow/eco.odb
+  set rerouted {}
+  set cleared {}
+  for {set attempt 1} {1} {incr attempt} {
+    set routed [routed_net_count $block]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $dir/trunk.drc.rpt -droute_end_iter $route_iterations \
+                         -verbose 1 -no_pin_access} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      set violations [drt::detailed_route_num_drvs]
+      if {$violations == 0 || [llength $cleared] == 1 || $attempt == 8} {
+        break
+      }
+      set nets [destroy_violation_nets $block $dir/trunk.drc.rpt]
+      lappend cleared [llength $nets]
+      puts "trunk repair: route $attempt ended with $violations violations; wires of [llength $nets] nets\
+        destroyed: [join $nets {, }]"
+      continue
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+      error "trunk repair: detailed route stopped: $message"
+    }
+    if {$attempt == 8} {
+      error "trunk repair: DRT-1231 on $pin in route $attempt, after routing again [join $rerouted {, }]"
+    }
+    if {[routed_net_count $block] != $routed} {
+      error "trunk repair: the stopped route left [routed_net_count $block] of $routed nets with a wire"
+    }
+    set net_name [destroy_pin_net_wire $block $pin]
+    lappend rerouted $net_name
+    puts "trunk repair: route $attempt stopped with DRT-1231 on $pin; wire of net $net_name destroyed"
+  }
+  puts "trunk repair: $attempt routes; nets routed again after DRT-1231: [llength $rerouted]\
+    ([join $rerouted {, }]); nets routed again for violations: [join $cleared { and }]"
+  return $violations
+}
+
+proc run_step {step input output} {
+  puts "trunk repair: step $step, $input to $output"
+  set ::env(TRUNK_REPAIR_STEP) $step
+  set ::env(TRUNK_REPAIR_INPUT) $input
+  set ::env(TRUNK_REPAIR_OUTPUT) $output
+  exec openroad -no_init -no_splash -exit flow/ilkrx/trunk_repair.tcl >@ stdout 2>@ stderr
+  unset ::env(TRUNK_REPAIR_STEP)
+}
+
+proc read_count {path} {
+  set file [open $path]
+  set text [string trim [read $file]]
+  close $file
+  file delete $path
+  if {![regexp {^(\w+) (\d+)$} $text -> name value]} {
+    error "trunk repair: unparsed count '$text' in $path"
+  }
+  return $value
+}
+
+set step [expr {[info exists ::env(TRUNK_REPAIR_STEP)] ? $::env(TRUNK_REPAIR_STEP) : "driver"}]
+
+if {$step eq "route"} {
+  open_stage $::env(TRUNK_REPAIR_INPUT)
+  set_routing_layers -signal $signal_layers
+  source $rules_tcl
+  set violations [repair_route [ord::get_db_block] $dir]
+  save_stage $::env(TRUNK_REPAIR_OUTPUT)
+  set file [open build/flow/trunk_repair.count w]
+  puts $file "violations $violations"
+  close $file
+} elseif {$step eq "alone"} {
+  open_stage $::env(TRUNK_REPAIR_INPUT)
+  set_routing_layers -signal $signal_layers
+  source $rules_tcl
+  lassign [route_clock_trunks_alone [ord::get_db_block] $rule_bands [lindex $clock_layers 0] 1.0 0.5 0.08 \
+    2.0 {M2 M3 M4 M5} [list -output_drc $dir/trunk_repair_alone.drc.rpt -droute_end_iter $route_iterations \
+                         -verbose 1 -no_pin_access]] \
+    trunk_nets off_nets groups violations
+  if {$off_nets > 0} {
+    save_stage $::env(TRUNK_REPAIR_OUTPUT)
+  }
+  set file [open build/flow/trunk_repair.count w]
+  puts $file "off $off_nets"
+  close $file
+} elseif {$step eq "driver"} {
+  file delete build/flow/trunk_repair.count
+  run_step route trunk_alone trunk_round
+  set violations [read_count build/flow/trunk_repair.count]
+  set routes 1
+  for {set cycle 1} {1} {incr cycle} {
+    set sessions 0
+    for {set session 1} {1} {incr session} {
+      run_step alone trunk_round trunk_round
+      if {[read_count build/flow/trunk_repair.count] == 0} {
+        break
+      }
+      if {$session == 6} {
+        error "trunk repair: nets still off the pin access after six sessions of nets alone"
+      }
+      incr sessions
+    }
+    puts "trunk repair: $sessions sessions of nets alone after repair route $routes"
+    if {$sessions == 0} {
       break
     }
-    set nets [destroy_violation_nets $block $dir/trunk.drc.rpt $reroute_margin]
-    lappend cleared [llength $nets]
-    puts "trunk repair: route $attempt ended with $violations violations; wires of [llength $nets] nets\
-      destroyed: [join $nets {, }]"
-    continue
+    if {$routes == 3} {
+      error "trunk repair: nets off the pin access after three repair routes"
+    }
+    run_step route trunk_round trunk_round
+    set violations [read_count build/flow/trunk_repair.count]
+    incr routes
   }
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-    error "trunk repair: detailed route stopped: $message"
-  }
-  if {$attempt == 8} {
-    error "trunk repair: DRT-1231 on $pin in route $attempt, after routing again [join $rerouted {, }]"
-  }
-  if {[routed_net_count $block] != $routed} {
-    error "trunk repair: the stopped route left [routed_net_count $block] of $routed nets with a wire"
-  }
-  set net_name [destroy_pin_net_wire $block $pin]
-  lappend rerouted $net_name
-  puts "trunk repair: route $attempt stopped with DRT-1231 on $pin; wire of net $net_name destroyed"
+  file rename -force build/flow/trunk_round.odb build/flow/trunk.odb
+
+  open_stage trunk
+  set_routing_layers -signal $signal_layers
+  source $rules_tcl
+  check_antennas -report_file $dir/trunk.antenna.rpt
+  write_def build/flow/trunk.def
+  set file [open $dir/trunk.drc.count w]
+  puts $file "router violations $violations"
+  close $file
+  puts "trunk: $violations router violations"
+
+  # Timing
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  extract_kit_parasitics build/flow/trunk.spef {slow fast}
+  write_corner_timing trunk
+} else {
+  error "trunk repair: unknown step $step"
 }
-puts "trunk repair: $attempt routes; nets routed again after DRT-1231: [llength $rerouted]\
-  ([join $rerouted {, }]); nets routed again for violations: [join $cleared { and }]"
-set violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $dir/trunk.antenna.rpt
-
-save_stage trunk
-write_def build/flow/trunk.def
-set file [open $dir/trunk.drc.count w]
-puts $file "router violations $violations"
-close $file
-puts "trunk: $violations router violations"
-
-# Timing
-set ::clock_tree_built 1
-read_sdc $sdc_func
-extract_kit_parasitics build/flow/trunk.spef {slow fast}
-write_corner_timing trunk

@@ -43,6 +43,9 @@ at the last stage reached.
    R24   c4e127e, from empty   Stopped (ECO 1.1)   +9.5      0          +3.4    0         0     10,826
    R25   e61ecda, from empty   Stopped (trunk)     -28.8     -0.029     +0.3    0         0     10,794
    R26   c2d80e0, from empty   Stopped (repair)    -28.8     -0.029     +0.3    0         0     10,794
+   R27   R26 build, 9526ccb    Trunk repair        +8.9      0          +1.8    0         7     --
+   R28   R26 ECO db, 4a78c20   Trunk repair        +9.4      0          +2.1    0         8     --
+   R29   R28 build, 48777bc    Trunk, running      --        --         --      --        --    --
    ====  ====================  ==================  ========  =========  ======  ========  ====  ===========
 
 A dash means that the run did not reach the stage that gives the figure.
@@ -94,4 +97,10 @@ R26 is ``make signoff`` of c2d80e0 from empty, the same tree with the
 pre-ECO pass reduced to the parasitics and slack checks; its row gives
 those checks on the routed block, and it stopped with DRT-1231 in the
 clock trunk stage's repair route.
+R27 takes R26's build folder on through the clock trunk stage's repair
+route with the nets of its DRT-1231 stops routed again; R28 runs the trunk
+stage with one pass on R26's ECO database; R29 runs the trunk stage's
+repair driver on R28's build. None of them is a run from a clean
+checkout; their rows give the flow's timing after the trunk stage
+(flow extraction) and the router's violations, and no area was reported.
 R01 is timed on the netlist alone, without wires.

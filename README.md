@@ -34,38 +34,54 @@ it holds four changes:
 (`runs/r26_present_tree.rst`) is `make signoff THREADS=8` of commit c2d80e0
 from a fresh clone with an empty `build/`, on the slow machine kind
 described below. It passed the ECO stage, the clock trunk stage's passes
-and its sessions of nets alone, which left no upper clock net off the rule
-report's pin access. The stage's repair route, a detailed route of the
-whole block, then stopped with DRT-1231 (no access point on the scan enable
-pin of `u_rx_pipe.lane_flow[30]_reg`), both with the ECO's pin access and,
-at commit 591e5a3, with pin access computed again. The final stage after
-the ECO, the hand-off views and the sign-off pass did not run. Run R25
-(`runs/r25_new_layout.rst`, commit e61ecda) built the same layout up to its
-stop in the trunk passes and gave the same figures. Figures of R26:
+and its sessions of nets alone, and stopped in the stage's repair route (a
+detailed route of the whole block) with DRT-1231, a pin without an access
+point. Runs R27 to R29 took R26's build folder on through the clock trunk
+stage in scratch clones; none is a run from a clean checkout:
 
-| Target | Limit | Present tree (R26, c2d80e0) |
+- R27 (`runs/r27_trunk_repair.rst`, commits ea30d9b and 9526ccb): the
+  trunk sessions had left 62,057 of 62,249 routed nets without guides; with
+  their guides taken back from the ECO's database the route still stopped
+  on the same pin. Destroying the wire of the net of each stopped pin and
+  routing again, three times, let the route run to its end, with 7
+  violations left: three shorts of upper clock nets, with the M6 and M7
+  rule bands and with a signal net.
+- R28 (`runs/r28_trunk_one_pass.rst`, commit 4a78c20): the trunk stage
+  without its second pass, from R26's ECO database. The one pass left two
+  of those shorts; the passes and sessions took 67 minutes against R26's
+  2 h 27 min. Routing again the signal nets around the shorts did not
+  clear them, and the stage ended with 8 violations. A chain of trial
+  sessions on R27's database reached 0 violations and a clean rule report.
+- R29: the trunk stage of commit 48777bc, which runs the repair route,
+  reroutes the nets named in its violations, takes the upper clock nets
+  back onto their pin access in sessions of nets alone and routes again,
+  on R28's build, from its trunk_alone database. It had not ended when
+  this README was written.
+
+The final stage after the ECO, the hand-off views and the sign-off pass
+have not run on a database of the committed flow. Figures of R26 to R29:
+
+| Target | Limit | Present tree |
 |---|---|---|
-| Outline | die at most 22,600 um2 | 294.408 x 76.680 um, 22,575 um2; starting utilization 48.05% |
-| Global routing | no overflow | 0 overflow |
-| Setup / hold WNS of the routed block, `signoff` slack check | 0 ps | -28.8 ps at SS, one endpoint (`fc_chan_xoff[46]`, a long route from the calendar) / +0.3 ps at FF; buffer macro paths meet with the 1.683 derate |
-| Setup / hold after the ECO stage (flow timing, not `signoff`) | 0 ps | +9.8 ps / +5.6 ps, 0 router violations |
-| Clock trunk stage | upper clock tree on M6 and M7 only | passes took 6,872 s and left 30 nets off their pin access; eleven sessions of nets alone (1,913 s) took that to 0 |
-| Clock trunk repair route | 0 router violations | stopped with DRT-1231 in its first iteration |
+| Outline | die at most 22,600 um2 | 294.408 x 76.680 um, 22,575 um2; starting utilization 48.05% (R26) |
+| Global routing | no overflow | 0 overflow (R26) |
+| Setup / hold WNS of the routed block, `signoff` slack check | 0 ps | -28.8 ps at SS, one endpoint (`fc_chan_xoff[46]`, a long route from the calendar) / +0.3 ps at FF; buffer macro paths meet with the 1.683 derate (R26) |
+| Setup / hold after the ECO stage (flow timing, not `signoff`) | 0 ps | +9.8 ps / +5.6 ps, 0 router violations (R26) |
+| Clock trunk passes and sessions of nets alone | upper clock tree on M6 and M7 only | one pass and eleven sessions, 4,034 s, 0 nets off the pin access at the end (R28) |
+| Clock trunk repair route | 0 router violations | 8 violations (R28); R29 not ended |
+| Setup / hold after the clock trunk stage (flow timing) | 0 ps | +9.4 ps / +2.1 ps (R28) |
 | `signoff` after the ECO, own checks, rule report, hand-off views | SIGNOFF PASS, all pass | not run |
 
 The routed ECO database of R25, which R26's ECO stage equals in its
 figures, is drawn in `doc/images/r25_eco_route.png`.
 
 On this machine kind a `make signoff` of the present tree from empty would
-take about seven hours: 1 h 37 min through detailed routing, 7 min for the
-final stage and `signoff`'s parasitics and slack on the routed block, 50 min of ECO, 1 h 55
-min for the clock trunk stage's passes, 32 min for its sessions of nets
-alone, then the final stage, the views and about 75 minutes of
-sign-off. The trunk passes are the stage that grew: on this layout the
-second pass's six groups each ran the router's iterations with a few
-violations that it could not clear (R26 record, section 5). Holding the
-62,249 other nets as special wiring takes only 42 s a group, so the time is
-the router's.
+take about six hours: 1 h 37 min through detailed routing, 7 min for the
+final stage and `signoff`'s parasitics and slack on the routed block, 50
+min of ECO, about 67 min for the clock trunk pass and sessions of nets
+alone (R28), an hour or more for the repair stage (R27, R28), then the final stage, the views
+and about 75 minutes of sign-off. That is more than a working session on
+this machine allows before its records must land.
 
 Release 1.1's ECO scripts (`eco/`, `signoff/ilkrx_eco.toml`) are not
 needed by the new layout. They stay in the tree, outside `make signoff` and
@@ -84,13 +100,17 @@ for every own check (twelve), remaking by content, and release 1.0.1.
 Open:
 
 - The present tree has no signed-off layout (section above): the clock
-  trunk stage's repair route stops with DRT-1231 on R26's database.
+  trunk stage's repair route left shorts of upper clock nets in runs R27
+  and R28, and the stage's driver of commit 48777bc has not yet run to its end
+  (run R29).
 - On the slow machine kind, `make signoff` of the present tree from empty
-  takes about seven hours, most of a working session, mainly because of
-  the clock trunk stage's passes (section above). Their second pass left
-  all of its 124 nets outside the windows of their own pins in R25 and
-  R26, at about 1.5 hours; what it gains on the rule report's measure was
-  not measured.
+  takes about six hours, more than a working session allows (section
+  above). It needs a faster machine kind or a shorter clock trunk stage.
+- Why the router finds no access point for three pins of nets routed by
+  the ECO (DRT-1231 in R26 to R28, on the same pins) was not found; the
+  repair route destroys those nets' wires and routes them again.
+- The trunk sessions clear the guides of every net that they hold; the
+  repair route takes them back from the ECO's database.
 - `signoff`'s rtl check failed once in run R25's pre-ECO pass (1,241 of
   6,965 registers not shown equal to the RTL) and passed on the same
   database, RTL and tool when run alone (365 s), as on the netlists of

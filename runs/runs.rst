@@ -45,7 +45,7 @@ at the last stage reached.
    R26   c2d80e0, from empty   Stopped (repair)    -28.8     -0.029     +0.3    0         0     10,794
    R27   R26 build, 9526ccb    Trunk repair        +8.9      0          +1.8    0         7     --
    R28   R26 ECO db, 4a78c20   Trunk repair        +9.4      0          +2.1    0         8     --
-   R29   R28 build, 48777bc    Trunk, running      --        --         --      --        --    --
+   R29   R28 build, 48777bc    Trunk repair        +9.4      0          +1.6    0         0     --
    ====  ====================  ==================  ========  =========  ======  ========  ====  ===========
 
 A dash means that the run did not reach the stage that gives the figure.

@@ -55,11 +55,15 @@ stage in scratch clones; none is a run from a clean checkout:
 - R29: the trunk stage of commit 48777bc, which runs the repair route,
   reroutes the nets named in its violations, takes the upper clock nets
   back onto their pin access in sessions of nets alone and routes again,
-  on R28's build, from its trunk_alone database. It had not ended when
-  this README was written.
+  on R28's build, from its trunk_alone database
+  (`runs/r29_trunk_repair_driver.rst`). It ended with 0 router violations
+  and no upper clock net off the pin access, and the rule report on its
+  database is clean (0.000 um off M6 and M7). The final stage, the views
+  and the sign-off pass did not run on it.
 
 The final stage after the ECO, the hand-off views and the sign-off pass
-have not run on a database of the committed flow. Figures of R26 to R29:
+have not run on a database of the committed flow; R29's build folder is
+the next step's input. Figures of R26 to R29:
 
 | Target | Limit | Present tree |
 |---|---|---|
@@ -68,18 +72,19 @@ have not run on a database of the committed flow. Figures of R26 to R29:
 | Setup / hold WNS of the routed block, `signoff` slack check | 0 ps | -28.8 ps at SS, one endpoint (`fc_chan_xoff[46]`, a long route from the calendar) / +0.3 ps at FF; buffer macro paths meet with the 1.683 derate (R26) |
 | Setup / hold after the ECO stage (flow timing, not `signoff`) | 0 ps | +9.8 ps / +5.6 ps, 0 router violations (R26) |
 | Clock trunk passes and sessions of nets alone | upper clock tree on M6 and M7 only | one pass and eleven sessions, 4,034 s, 0 nets off the pin access at the end (R28) |
-| Clock trunk repair route | 0 router violations | 8 violations (R28); R29 not ended |
-| Setup / hold after the clock trunk stage (flow timing) | 0 ps | +9.4 ps / +2.1 ps (R28) |
+| Clock trunk repair route | 0 router violations | 8 violations (R28); 0 violations after three DRT-1231 retries, one rerouting round, two sessions of nets alone and a second route, 5,524 s (R29, 48777bc) |
+| Setup / hold after the clock trunk stage (flow timing) | 0 ps | +9.4 ps / +1.6 ps (R29) |
+| Rule report on the trunk stage's database | clean | clean: 0.000 um off M6 and M7, padding and bands clean (R29, before fill) |
 | `signoff` after the ECO, own checks, rule report, hand-off views | SIGNOFF PASS, all pass | not run |
 
 The routed ECO database of R25, which R26's ECO stage equals in its
 figures, is drawn in `doc/images/r25_eco_route.png`.
 
 On this machine kind a `make signoff` of the present tree from empty would
-take about six hours: 1 h 37 min through detailed routing, 7 min for the
+take about 6.5 hours: 1 h 37 min through detailed routing, 7 min for the
 final stage and `signoff`'s parasitics and slack on the routed block, 50
 min of ECO, about 67 min for the clock trunk pass and sessions of nets
-alone (R28), an hour or more for the repair stage (R27, R28), then the final stage, the views
+alone (R28), 92 minutes for the repair stage (R29), then the final stage, the views
 and about 75 minutes of sign-off. That is more than a working session on
 this machine allows before its records must land.
 
@@ -100,17 +105,23 @@ for every own check (twelve), remaking by content, and release 1.0.1.
 Open:
 
 - The present tree has no signed-off layout (section above): the clock
-  trunk stage's repair route left shorts of upper clock nets in runs R27
-  and R28, and the stage's driver of commit 48777bc has not yet run to its end
-  (run R29).
+  trunk stage of commit 48777bc reached 0 violations and a clean rule
+  report in run R29, on a build in parts; the final stage, the views, the
+  sign-off pass and the own checks have not run on it.
 - On the slow machine kind, `make signoff` of the present tree from empty
-  takes about six hours, more than a working session allows (section
+  takes about 6.5 hours, more than a working session allows (section
   above). It needs a faster machine kind or a shorter clock trunk stage.
 - Why the router finds no access point for three pins of nets routed by
   the ECO (DRT-1231 in R26 to R28, on the same pins) was not found; the
   repair route destroys those nets' wires and routes them again.
 - The trunk sessions clear the guides of every net that they hold; the
   repair route takes them back from the ECO's database.
+- The comment in `flow/ilkrx/trunk.tcl` says that the dropped second pass
+  left shorts that the repair route could not clear; run R28 showed that
+  those shorts come from the first pass and that the second did not clear
+  them (R28 record, section 2). The file is left as it is until its stage
+  is run again, since an edit would remake R29's trunk stages (about 2 h
+  40 min).
 - `signoff`'s rtl check failed once in run R25's pre-ECO pass (1,241 of
   6,965 registers not shown equal to the RTL) and passed on the same
   database, RTL and tool when run alone (365 s), as on the netlists of
